@@ -1,0 +1,41 @@
+# -----------------------------------------------------------------------------
+# cmc.toml  Sign-off configuration of the cmc block
+# -----------------------------------------------------------------------------
+include = "signoff/cmc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/cmc/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/cmc/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/cmc/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cmc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cmc.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/cmc.sdc"]
+
+# Scan added by the flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[power]
+workload = "test=workload"
+mode     = "func"
