@@ -1,0 +1,222 @@
+===========================
+Kurashiki-CMC design review
+===========================
+
+.. sectnum::
+   :suffix: .
+
+Kurashiki-CMC is reviewed against its requirements before design work and
+again when later work changes the architecture. Each finding was shown with a
+concrete failing case, and the plan was then fixed. The bench runs are named
+by their plusargs, the assertions by their property names in section 14 of
+the Kurashiki-CMC specification (Verification), and the flow runs by the
+check that covers them.
+
+------------------
+Review of the plan
+------------------
+
+The review took ordinary operation, limits, errors, mode changes, and the
+area, timing, power and IR budgets through the plan step by step. It
+recomputed these and found them to hold: the 306-cycle latency and the
+520-cycle histogram release against the 560-cycle gap, tap write-back on an
+odd latency, histogram forwarding for runs such as b b b and b c b, the SRAM
+read path at the slow corner (about 1.0 ns left at the pins), the port
+budgets, the root-gate enable paths, and a static IR estimate of about 8 mV
+at 1.25 times full load against 24 mV.
+
+The findings are listed below. R1 to R8 are serious and R9 to R14 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The readback reads a lane's word w near cycle 296 + 4w after the last
+       beat, and the next trace writes word v near g + 5 + 4v. For one gap in
+       eight (563, 571 and so on), or after a bubble, a write lands on the
+       macro and cycle of a read, and a word of one trace is lost.
+     - serious
+     - A one-word write register per lane. The write gives way to the read
+       and goes a cycle later.
+     - ``test=gap_sweep`` (gaps 560 to 567 with random bubbles, checked
+       against the model)
+   * - R2
+     - At full load trace N reads back while trace N+1 arrives, so there is
+       no quiet moment. A new CHANNELS loaded at N+1's start cuts N's
+       readback short, and a ring reset does the same.
+     - serious
+     - Every accepted trace takes its own copy of the configuration, which
+       its trace-end units and readback use.
+     - ``test=ring_traffic``
+   * - R3
+     - A histogram macro under the north row at the center covers the north
+       trace macro's clock, enable and address pins (376 to 409 um along its
+       edge) and half its data pins. About 170 pins need some 70 um of
+       channel plus room for capture flops and collars.
+     - serious
+     - The histogram macros are centered in the band's height with at least
+       150 um clear above and below (182 um at the estimate).
+     - the floorplan check of pin-edge clearance, and the placed congestion
+       map
+   * - R4
+     - A main reset at beat 2,000 leaves its counts in the histograms, and
+       power-up and BIST leave random counts and march data. The cleared
+       main-side configuration also frames a trace in the first cycle after
+       release with defaults.
+     - serious
+     - After release the main domain takes a fresh configuration, clears
+       both histograms on both ports and resets the tap marks. A
+       start-of-trace in this window of about 300 cycles is refused and
+       counted.
+     - ``test=resets``
+   * - R5
+     - Writing every tap word after reset takes 512 cycles with eight macros
+       each cycle. A 2-channel trace right after reset then reaches
+       2 + 20 + 512 + 10 = 544 cycles of latency, and the burst draws about
+       77 mW, more than full load.
+     - serious
+     - A tap mark per lane. Words at or above it are not read and take the
+       initial taps from the registers.
+     - ``test=taps``
+   * - R6
+     - An asynchronous ``bist_en`` wired to every ``BIST_EN`` lets a beat's
+       access fall next to the change, which the macro forbids. On exit the
+       taps hold march data, and a march on all fourteen macros draws about
+       112 mW, above full load.
+     - serious
+     - ``bist_en`` is synchronized. ``cmc_ctrl`` refuses traces, drains, holds
+       every enable low a cycle either side of a registered ``BIST_EN``, and
+       runs the post-reset sequence on exit. The march runs on one group of
+       at most three wide macros at a time.
+     - ``test=bist`` on the RTL and the final netlist, ``a_bist_en_rule``
+   * - R7
+     - Configuration loads while the block is idle with all four root gates
+       closed. The configuration-request and ``bist_start`` synchronizers sat
+       behind them, so configuration never loaded and BIST never started.
+     - serious
+     - Those synchronizers stay on the ungated branch.
+     - ``test=bist`` (configuration write and memory test from idle),
+       ``a_root_gates_idle``
+   * - R8
+     - The core width is ``sqrt(5 (1.978 + c) / 0.52)`` mm for c mm2 of
+       cells. At c = 0.41 it is 4,792 um, what the rows need. ``LANES = 1``
+       at 24,000 cells (c = 0.348) gives 4,729 um, and the rows no longer
+       fit.
+     - serious
+     - The specification states the fit condition (0.409 mm2), a closed-up
+       row (4,746.9 um, 0.365 mm2) and a five-per-row fallback, and the
+       ``LANES`` choice is checked against it.
+     - trial synthesis cell area and the floorplan check, recorded with the
+       runs
+   * - R9
+     - With one lane a new trace waited for the whole readback, and the trace
+       rate fell to about a third.
+     - minor
+     - A trace is accepted once the readback has passed the middle of the
+       previous trace.
+     - the bench built with ``LANES = 1``
+   * - R10
+     - A read and a write of one bucket on the two ports in one cycle may
+       disturb the write.
+     - minor
+     - That read is not issued and the forwarded count is used.
+     - ``a_hist_port_bucket``, and the b b b and b c b patterns in
+       ``test=gap_sweep``
+   * - R11
+     - With DELTA 0 and no reference or median power the gain divides by
+       zero and saturates every tap.
+     - minor
+     - DELTA enters as at least 1, and a trace with no reference channel uses
+       0 and sets NO_REF.
+     - ``test=errors``
+   * - R12
+     - A ring reset mid-frame splits the passing frame, and the node acts on
+       its tail.
+     - minor
+     - Writes commit only on complete frames, and after release the node
+       waits for ``ring_in_valid`` low.
+     - ``test=ring_traffic`` (a ring reset in each byte of a frame)
+   * - R13
+     - Metal5 straps cannot reach the Metal1 rails, because both are
+       horizontal.
+     - minor
+     - TopMetal1 straps reach the rails through via stacks, and Metal5 serves
+       the macros.
+     - the power-grid and IR-drop checks of sign-off
+   * - R14
+     - The interface said the output never has a bubble, which one lane
+       breaks.
+     - minor
+     - The interface states the one-lane output pattern.
+     - the bench built with ``LANES = 1``
+
+-----------
+Later cases
+-----------
+
+A second review of the plan gave six more cases. The table below states each
+in brief, with the design's answer and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Case
+     - Failing case
+     - Answer
+     - Covered by
+   * - 1
+     - A 1,024-channel trace accepted 560 cycles after an 8,192-channel one
+       is due for readback near cycle 1,365, while the long trace still has
+       about 3,000 beats to send. Its values would correct the rest of the
+       long trace, or the two readbacks would collide.
+     - The collision rule. A trace is accepted only if the previous readback,
+       including its last tap write, ends by the new trace's earliest
+       readback start, otherwise it is refused as an overrun.
+     - ``test=taps``
+   * - 2
+     - An INIT taken by the configuration copy of the next trace cleared the
+       mark while the previous trace was still being read back, so that trace
+       used initial taps for most of its words and the next one did not start
+       from them.
+     - INIT stays pending in the main domain until a trace is accepted, and
+       the mark is cleared when that trace's readback starts, after the
+       previous trace's last tap write.
+     - ``test=taps``
+   * - 3
+     - A ring reset near the main side's capture edge returns the registers to
+       their defaults bit by bit, so the main domain can capture a set that
+       was never written.
+     - The set is sent from a transfer register without reset, and after a
+       ring reset the ring side waits 8 ``ring_clk`` cycles before reloading
+       it. The status set is sent the same way under main reset.
+     - ``test=ring_traffic``, ``test=resets``
+   * - 4
+     - In an idle block with every region asleep, beats without a
+       start-of-trace set EXTRA, but the status transfer and the ``bist_en``
+       synchronizer were not clocked, so the ring read old status and the
+       memory test never began.
+     - The ``bist_en`` synchronizer and the main side of the status handshake,
+       with its acknowledge synchronizer and its held set on its own enable,
+       are on the ungated clock.
+     - ``test=errors``, ``test=bist``, ``a_root_gates_idle``
+   * - 5
+     - The hop value forwarded by a claiming node was open. Forwarding 0 lets
+       every later node claim the same write.
+     - A claiming node forwards hop 255 and the others decrement, so a ring of
+       at most 255 nodes never sees a claimed frame reach 0 again.
+     - ``test=ring_traffic``
+   * - 6
+     - A trace is accepted and the demodulator stops after 100 of its 4,096
+       beats. No later start-of-trace reveals it, so the memory test entry
+       waits for it forever.
+     - On memory test entry a trace whose input is incomplete is discarded
+       with SHORT, and only completely received traces finish their
+       readback.
+     - ``test=bist``

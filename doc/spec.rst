@@ -1,0 +1,921 @@
+===========================
+Kurashiki-CMC specification
+===========================
+
+.. sectnum::
+   :suffix: .
+
+------
+Design
+------
+
+Kurashiki-CMC removes the common-mode phase from each trace of a DAS
+interrogator. A trace of up to 8,192 channels of 16-bit differential phase
+arrives from the phase demodulator two channels per cycle at 120 MHz. While
+it arrives, the block averages the reference channels, which come from the
+internal reference coil and carry only laser phase, and counts the fiber
+channels of each channel position into a 512-bucket histogram. At trace end
+a scan of both histograms gives the fiber-wide median, which carries the
+lead-in phase. The trace waits in a buffer meanwhile. On readback each
+channel is corrected by a two-tap estimate, one tap on the reference average
+and one on the median, and both taps are updated from the residual by
+normalized LMS. Corrected channels leave two per cycle, so an 8,192-channel
+trace takes 4,096 cycles in and 4,096 cycles out, back to back.
+
+The block is one flat hardened level with top module ``cmc``, built in IHP
+SG13G2 with OpenROAD-flow-scripts and the project's own Tcl hooks. It holds
+14 SRAM macros and, in the plan's estimate, about 31,000 standard cells until
+trial synthesis gives the figure. Configuration arrives over a byte-wide
+daisy-chained register ring on its own 25 MHz clock. A memory BIST
+controller written as RTL drives the macros' BIST ports. Ports and
+registers, and the outcome wherever two requests meet on one resource, are
+given in the Kurashiki-CMC interface document.
+
+Data flow
+=========
+
+Channel 2k travels on ``dmd_phase0`` and channel 2k+1 on ``dmd_phase1``.
+The parameter ``LANES`` sets the number of correction lanes. The design point
+is 2, with lane 0 on the even channels and lane 1 on the odd channels, so
+each lane corrects one channel per cycle and the pair keeps up with the
+input. The two histograms belong to the two channel positions of the
+interface and exist for either value of ``LANES``. Section
+`Correction lanes`_ describes the one-lane build.
+
+A beat passes two always-on register stages after the pins. From there it
+goes to the reference accumulator, to the histogram of its channel position
+and to the trace buffer of its lane. At the last beat the trace-end units
+scan both histograms, select the median, and compute the per-trace gains
+with one division. The lanes then read each channel's trace value and taps,
+write the corrected channel to the output and the updated taps back.
+
+The units below are one module each. Lane units are instantiated once per
+lane, and macros, clock gates and synchronizers sit behind wrappers
+(``cmc_sram_1p``, ``cmc_sram_2p``, ``cmc_clock_gate``, ``cmc_sync``,
+``cmc_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Count
+     - Function
+   * - ``cmc_in``
+     - 1
+     - capture, beat counting, trace framing and acceptance, reference sum
+   * - ``cmc_hist``
+     - 2
+     - histogram update with forwarding, scan on both ports, clear
+   * - ``cmc_median``
+     - 1
+     - cumulative count over both histograms, median bucket
+   * - ``cmc_norm``
+     - 1
+     - per-trace power, divider, gains of both taps
+   * - ``cmc_trace_buf``
+     - LANES
+     - trace word packing, write register, read and write schedule
+   * - ``cmc_tap_bank``
+     - LANES
+     - tap word read and write-back, tap mark
+   * - ``cmc_lane``
+     - LANES
+     - estimate, residual, tap update
+   * - ``cmc_out``
+     - 1
+     - output alignment and registers
+   * - ``cmc_ctrl``
+     - 1
+     - trace sequencing, region clock enables, error flags, BIST entry and exit
+   * - ``cmc_ring``, ``cmc_regs``, ``cmc_cdc``
+     - 1 each
+     - ring node, register file, domain crossings
+   * - ``cmc_bist``, ``cmc_bist_collar``
+     - 1, 14
+     - BIST sequencer, per-macro pattern and compare
+
+---------
+Operation
+---------
+
+Input and trace framing
+=======================
+
+A beat exists in every cycle with ``dmd_valid`` high. ``dmd_sot`` is read only
+with ``dmd_valid`` high and marks beat 0 of a trace. Beat k carries channels
+2k and 2k+1. A trace has ``beats`` beats, taken from the CHANNELS register as
+``CHANNELS >> 1`` and clamped to 1 to 4,096, so an odd channel count drops its
+last channel. Beats may have bubbles, and the input has no ready. The trace
+ends at its last beat, beat ``beats - 1``.
+
+Each channel c of a trace has two possible roles, taken from the trace's own
+copy of the configuration. It is a reference channel when
+``REF_START <= c < REF_START + 2**REF_SHIFT`` and a fiber channel when
+``c >= FIBER_START``. A channel may have both roles.
+
+Every accepted trace takes its own copy of the main-domain configuration set
+when its start-of-trace is accepted. The trace-end units and the readback use
+that copy, so a ring write or a ring reset during traffic changes only later
+traces.
+
+Trace timeline and latency
+==========================
+
+The budget below runs from the last input beat at the port to the first
+output beat at the port and must stay at or under 540 cycles. The histogram
+clear must end before the next trace's first update, which comes at least
+560 cycles after the last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Cycles
+     - From the last beat
+   * - input stages and last histogram update, scan start
+     - 5
+     - 5
+   * - scan of both histograms, buckets 2i and 2i+1 per cycle
+     - 256
+     - 261
+   * - median select
+     - 5
+     - 266
+   * - power, divide, gains
+     - 30
+     - 296
+   * - gains to both lanes, readback start
+     - 2
+     - 298
+   * - readback pipeline to the first output beat
+     - 8
+     - 306
+   * - clear of both histograms on both ports, after the scan
+     - 256
+     - 517
+   * - histograms free for the next trace
+     - 3
+     - 520
+
+The first output beat is therefore planned 306 cycles after the last input
+beat, 234 cycles inside the limit. The histograms are free 520 cycles after
+the last beat, 40 cycles before the earliest next update. This release point
+of 520 cycles is the design value that trace acceptance uses. The latency
+measured at the ports (``latency_cycles``) is to be measured by the workload
+run and entered here.
+
+The readback of a trace starts only after the previous trace's last tap
+write. A lane's readback ends with that write 13 cycles after its channel
+count has elapsed from the readback start, and the next readback may start
+one cycle later. When the acceptance rule of section
+`Acceptance`_ is met this wait is therefore at most 14 cycles, and the
+latency stays far inside the limit.
+
+Readback and output
+===================
+
+With two lanes, lane channel j (channel 2j + l of lane l) is read in cycle
+RB + j, where RB is the readback start. Both lanes start together, and the
+output carries one beat per cycle with no bubble inside a trace.
+``frm_sot`` marks the first corrected beat. The first-to-last output span of
+an 8,192-channel trace is 4,096 cycles inclusive. The data outputs load only
+with a valid beat and hold their value while ``frm_valid`` is low.
+
+----------
+Arithmetic
+----------
+
+This section is bit-exact, and the reference model implements it exactly.
+Phases are 16-bit two's complement. ``>>>`` is an arithmetic shift, that is,
+floor division by a power of two. ``sat16`` clamps to -32,768 to 32,767.
+Every intermediate value is exact, with no wrap.
+
+Reference average
+=================
+
+``ref_sum`` is the signed sum of the reference channels received. Reference
+channels beyond the trace end count as 0. If no reference channel was
+received, the reference is 0 and NO_REF is set. Otherwise::
+
+   ref = sat16((ref_sum + (REF_SHIFT > 0 ? 2**(REF_SHIFT-1) : 0))
+               >>> REF_SHIFT)
+
+Histogram and median
+====================
+
+A fiber channel x falls into bucket::
+
+   b = (x >>> 7) + 256 = {~x[15], x[14:7]}        (0 to 511)
+
+Channel 2k counts in histogram 0 and channel 2k+1 in histogram 1. Counts are
+16 bits wide and cannot overflow, because a histogram sees at most 4,096
+channels of a trace.
+
+N is the number of fiber channels in the trace. If N is 0, the median is 0 and
+NO_FIBER is set. Otherwise the median bucket is the smallest b for which the
+cumulative count of both histograms reaches half of N, and the median is the
+center of that bucket::
+
+   b_med = min { b : 2 * sum(h0[b'] + h1[b'], b' <= b) >= N }
+   med   = (b_med - 256) * 128 + 64
+
+Gains
+=====
+
+The gains are computed once per trace from the reference and the median::
+
+   P     = ref**2 + med**2 + max(DELTA, 1)        (unsigned, below 2**31)
+   a     = MU * |ref|
+   b     = MU * |med|
+   m     = max(a, b)
+   s     = largest integer in 0..31 with m * 2**s < P * 2**17   (31 when m = 0)
+   G_ref = sign(ref) * floor(a * 2**s / (4 * P))
+   G_med = sign(med) * floor(b * 2**s / (4 * P))
+
+``sign(0)`` is 0. Because ``a * 2**s < P * 2**17``, both gains lie within
+-32,767 to 32,767. ``P`` is never 0, because DELTA enters as at least 1. A
+trace with no reference and no fiber power has both gains 0, and its taps
+stay as they are.
+
+Correction and tap update
+=========================
+
+Every channel has its own pair of taps (``w_ref``, ``w_med``) in Q2.14,
+signed 16-bit. The channels of a lane are processed in order. For a channel
+of value x::
+
+   est    = (w_ref * ref + w_med * med + 8192) >>> 14
+   e      = sat16(x - est)                 (the corrected output channel)
+   rnd    = (s > 0) ? 2**(s-1) : 0
+   w_ref' = sat16(w_ref + ((G_ref * e + rnd) >>> s))
+   w_med' = sat16(w_med + ((G_med * e + rnd) >>> s))
+
+Because each channel owns its taps, the corrected values do not depend on
+``LANES``.
+
+--------
+Memories
+--------
+
+Macros and word layout
+======================
+
+The fourteen macros and their use are listed below. Per lane there are
+TRACE = 4/LANES trace macros and TAP = 8/LANES tap macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - trace buffer, TRACE per lane
+     - 784.48 x 191.34
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - taps, TAP per lane
+     - 784.48 x 191.34
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 2
+     - histogram, one per channel position
+     - 402.61 x 219.77
+
+Lane l handles the channels c with ``c mod LANES = l``, as lane channel
+``j = c div LANES``. The words are laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Word
+     - Content
+     - Place
+   * - trace word k
+     - lane channel 4k+i at bits [16i+15:16i], i = 0 to 3
+     - macro k mod TRACE, row k div TRACE
+   * - tap word w
+     - lane channel 2w (``w_ref`` 15:0, ``w_med`` 31:16) and 2w+1
+       (``w_ref`` 47:32, ``w_med`` 63:48)
+     - macro w mod TAP, row w div TAP
+   * - histogram
+     - count of the bucket
+     - address = bucket
+
+In a partial last trace word the unused channels are written as 0. In a
+partial last tap word the unused half is written back unchanged, with its
+read value, or with the initial taps if the word was at or above the mark.
+
+Every macro has ``MEN`` low whenever it is not accessed, ``*_DLY`` tied high,
+every bit mask high and ``REN = MEN & ~WEN``, so write-through is never used.
+The read data of every macro goes straight into a capture register at its
+pins, because the macro's clock-to-output at the slow corner takes about
+6.5 ns of the 8.333 ns period.
+
+Access schedule
+===============
+
+Each trace word is written once and read once per trace, each tap word below
+the mark is read once, and each tap word of the trace is written once. With
+two lanes a lane writes a trace word every fourth beat and reads a tap word
+every second cycle, and the words rotate over the lane's macros, so each
+macro sees one read and one write in every eight cycles.
+
+The tap write-back latency is odd. Tap reads of a lane fall on even cycles
+after the readback start, so a write-back never meets a read on the same
+macro.
+
+The trace buffer holds one trace per lane, and the next trace overwrites it
+behind the readback. Trace writes follow the input while reads follow the
+readback, so for one gap in eight, or after a bubble, a write falls on the
+macro and cycle of a read. Each lane has a one-word write register for this
+case. The write gives way to the read and goes one cycle later. The next
+trace word of the lane is at least four cycles away, so one register is
+enough.
+
+Histogram update
+================
+
+The update of a fiber channel reads its bucket on port A in cycle t, captures
+the count in t+1 and writes the count plus one on port B in t+2. Every count
+still in flight is forwarded to a later read of its bucket, so a bucket that
+repeats on consecutive beats counts every one. A read whose bucket is written
+on port B in the same cycle is not issued (``A_MEN`` low) and takes the
+forwarded count, so ports A and B never address one bucket in one cycle while
+both are enabled. One update per beat is accepted with no stall.
+
+The scan reads both histograms together in ascending order, bucket 2i on
+port A and 2i+1 on port B in cycle i, for 256 cycles. The clear then writes 0
+to both ports for 256 cycles.
+
+Tap mark and initialization
+===========================
+
+Taps are initialized without a burst of writes. Each lane keeps a mark in tap
+words. A word at or above the mark is not read, and its taps are W_REF_INIT
+and W_MED_INIT of the trace's copy. After a trace's readback the mark is the
+larger of the mark and the number of tap words of that trace. A main reset,
+the end of a memory test and the INIT command set the mark to 0.
+
+INIT is held pending in the main domain, unaffected by later configuration
+transfers, until a trace is accepted. That trace's copy takes it, and the
+mark is cleared when that trace's readback starts, which is after the
+previous trace's last tap write. A trace still being read back therefore
+keeps its stored taps.
+
+------------------------
+Configuration and status
+------------------------
+
+Register map
+============
+
+.. include:: interface.rst
+   :start-after: .. register-map-start
+   :end-before: .. register-map-end
+
+Ring frames
+===========
+
+.. include:: interface.rst
+   :start-after: .. ring-frame-start
+   :end-before: .. ring-frame-end
+
+Crossings
+=========
+
+``clk`` and ``ring_clk`` are asynchronous. Configuration crosses from the ring
+domain to the main domain as a held set with a toggle request and
+acknowledge, resent continuously. The set is {CHANNELS, REF_START, REF_SHIFT,
+FIBER_START, MU, DELTA, W_REF_INIT, W_MED_INIT, init_toggle, clear_toggle,
+ring_reset_mark}. It is sent from a transfer register without reset.
+
+When the ring side's request equals its synchronized acknowledge, the ring
+side loads the transfer register from the registers and flips the request on
+the same edge. When the main side's synchronized request differs from its
+acknowledge, the main side captures the transfer register into the main set
+and sets the acknowledge to the request on the same edge. The data is then
+stable for at least two ``clk`` cycles before capture.
+
+Writing CTRL.INIT flips init_toggle and writing CTRL.STATUS_CLEAR flips
+clear_toggle. When a captured toggle differs from the last one seen, the main
+side sets init_pending or clears the sticky status bits and REFUSED. Two
+writes of one CTRL bit that fall into one transfer cancel each other.
+
+After a ring reset the ring side waits 8 ``ring_clk`` cycles before its first
+load, and that load carries ring_reset_mark. On a capture with the mark, the
+main side compares the toggles with their reset value 0, so a ring reset
+itself neither initializes the taps nor clears status, while a CTRL write
+made after the reset still acts. After a main reset, the first capture sets
+the last seen toggles without acting on them, unless it carries the mark.
+
+Status crosses back the same way from a main-side transfer register without
+reset. The set is STATUS, REFUSED, TRACES, LAST_REF, LAST_MED and BIST_MAP.
+The main side of both handshakes runs on the ungated clock. After a main
+reset the main side waits 32 ``clk`` cycles before its first load of the
+status transfer register.
+
+Bounds follow from the synchronizers. A request passes two flops and is acted
+on at the next edge, within 4 cycles of the receiving clock, so one round of
+either handshake takes at most 4 ``ring_clk`` and 4 ``clk`` cycles, about
+193 ns. A configuration write therefore reaches the main set within 8
+``ring_clk`` cycles (320 ns) after byte 3 of its frame. A main-domain event
+reaches the registers that a ring read samples within 12 ``ring_clk``
+cycles (480 ns). Every other crossing is a two-flop synchronizer. Every path
+between the two clocks is bounded by one ``clk`` period (8.333 ns), which is
+enough for the held sets because their data is stable for at least two
+cycles of the capturing clock before capture.
+
+---------------------------
+Trace acceptance and errors
+---------------------------
+
+Acceptance
+==========
+
+Let L be the port cycle of the last beat of the previous trace that is read
+back, B_prev its beats, t the port cycle of a new start-of-trace and B_new the
+beats of the main set at t. When the start-of-trace arrives while an accepted
+trace is still open, that trace is first discarded as a short trace. The new
+one is then accepted when all of the following hold, and refused otherwise.
+With no earlier trace since the post-reset window, b to d hold.
+
+a. The post-reset window has ended, and the block is neither in a memory test
+   nor entering one.
+b. The histograms are free, which holds from 520 cycles after the last beat
+   of the previous trace. After a discarded trace it holds from 520 cycles
+   after the start-of-trace that discarded it, because the discarded counts
+   are scanned and cleared as usual.
+c. The previous trace's readback has started, which b implies.
+d. The collision rule. The previous readback reads its last channel before
+   the new trace's earliest readback start. Both have the same latency from
+   their last beat, so with two lanes this is ``t - L >= B_prev - B_new + 1``.
+   The new readback then also waits for the previous trace's last tap write,
+   as section `Trace timeline and latency`_ describes.
+
+Rule d refuses a much shorter trace that follows a long one, because its
+readback would be due while the long trace is still being read back. After
+an 8,192-channel trace and a 560-cycle gap, the next trace needs at least
+7,074 channels. A trace refused by a to d sets OVERRUN and increments
+REFUSED, and all of its beats up to the next start-of-trace are dropped with
+no macro access. A start-of-trace that reveals a short trace is itself
+refused by b.
+
+Error outcomes
+==============
+
+The outcomes below are the whole list. Each sticky bit stays set until
+CTRL.STATUS_CLEAR or a main reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Event
+     - Outcome
+     - Status
+   * - start-of-trace refused by a to d (overrun)
+     - it and its beats up to the next start-of-trace are dropped without any
+       macro access
+     - OVERRUN, REFUSED + 1
+   * - start-of-trace or memory test entry while an accepted trace is open
+       (short trace)
+     - the open trace is discarded, with no output and no tap write, and its
+       histogram counts are scanned and cleared
+     - SHORT
+   * - valid beat without start-of-trace outside any trace, not after a
+       refused start-of-trace (extra beats)
+     - ignored
+     - EXTRA
+   * - ``dmd_valid`` low between the first and last beat of an accepted trace
+       (bubble)
+     - the trace is processed normally
+     - BUBBLE
+   * - no reference channel in the trace
+     - ref = 0
+     - NO_REF
+   * - no fiber channel in the trace
+     - med = 0
+     - NO_FIBER
+   * - zero reference and median power
+     - ``P = max(DELTA, 1)``, both gains 0, taps unchanged, output equal to
+       the input
+     - none
+
+------
+Resets
+------
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
+``ring_clk``. Both are active low, assert asynchronously and release through
+a two-flop synchronizer, so the logic leaves reset on the second rising edge
+of its clock after the pin rises. ``test_mode`` selects the raw reset past
+each synchronizer. No port accepts a transfer while the logic behind it is
+in reset.
+
+Main reset alone
+================
+
+A main reset clears the trace pipeline, the main-domain state, the status
+bits and counters, and the tap marks. ``frm_valid`` falls at once, and every
+macro enable falls at once. A macro access cut by the assertion may leave
+its word undefined, which does no harm, because the histograms are cleared,
+the tap marks are 0 and the trace buffer is rewritten before any of them is
+read again. The configuration lives in the ring domain and is transferred
+again. A beat sampled on the two edges that release the synchronizer is
+ignored and counts for nothing, so the later beats of its trace set EXTRA.
+
+Ring reset alone
+================
+
+A ring reset returns the registers to their defaults and leaves the transfer
+register untouched. The main set keeps its last captured values until the
+defaults are transferred, so traces in flight, and traces accepted meanwhile,
+never see a mixture of old and default values. The ring node stops
+forwarding at once and, after release, forwards and claims nothing until it
+has seen ``ring_in_valid`` low for one cycle, so the rest of a passing frame
+is cut. The ring side's status copy reads 0 until the next status transfer.
+
+Minimum lengths
+===============
+
+Each reset must be held for the length below with its clock running. The
+reason column lists what the reset must clear and why the length covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Every main-domain flop with a reset, the reset synchronizers and the
+       main side of both handshakes clear at assertion. Pipeline data flops
+       without reset carry nothing once their valid flags are clear. The
+       latches of the root gates and of the register-enable gates take their
+       closed enables within one cycle. The configuration handshake recovers
+       from any acknowledge value, and a status capture that the reset's change
+       of request triggers on the ring side ends within 4 ``ring_clk`` cycles
+       (160 ns, 19.2 ``clk`` cycles), before the 32-cycle wait after release
+       ends. Four cycles cover the latches and both synchronizer stages with
+       margin.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The ring node, the registers, the ring-side synchronizers and the ring
+       side of both handshakes clear at assertion, and the register-file
+       gate latches close within one cycle. A configuration capture that the
+       reset's change of request triggers on the main side ends within 4
+       ``clk`` cycles (33 ns), inside the reset. The 8-cycle wait after
+       release covers the ring-side acknowledge synchronizer (3 cycles) and
+       any capture still running, so the first load follows a complete
+       handshake.
+
+Post-reset window
+=================
+
+After a main reset, at power-up and at the end of a memory test, the main
+domain clears both histograms on both ports (256 cycles), sets the tap marks
+to 0 and completes at least one configuration capture. INIT_BUSY reads 1 for
+the whole window. A start-of-trace in the window is refused and counted. With
+``ring_clk`` running and the ring out of reset, the window ends between 258
+and 300 ``clk`` cycles after ``rst_n`` rises. A start-of-trace in the first
+258 cycles is refused, one at 300 cycles or later is judged by the usual
+rules, and in between either outcome is allowed. With the ring in reset the
+window lasts until the first capture after the ring reset's wait.
+
+-----------
+Memory test
+-----------
+
+``bist_en`` is static and ``bist_start`` is asynchronous. Both are
+synchronized on the ungated ``clk`` branch. When the synchronized
+``bist_en`` rises, ``cmc_ctrl`` refuses new start-of-trace (OVERRUN,
+REFUSED), discards a trace whose input is incomplete (SHORT), and lets the
+completely received traces finish their readback. Every macro enable is then
+low for at least one cycle, the registered ``BIST_EN`` of every macro rises,
+and one more cycle with every enable low follows. BIST_MODE reads 1 from then
+on. A discarded trace never holds up the entry, so the test starts even when
+the demodulator has stopped in the middle of a trace.
+
+In BIST mode a rising edge of the synchronized ``bist_start`` starts the
+test. ``bist_done`` falls at the start and rises at the end, and ``bist_fail``
+is high when any macro failed. ``bist_fail`` holds until the next start or a
+main reset. A ``bist_start`` outside BIST mode or during a running test is
+ignored.
+
+The test is March C- with solid backgrounds on 512 words::
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+It runs at 120 MHz on one group at a time, so that it draws less than full
+load. The groups, in order, and their BIST_MAP bits are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Group
+     - Macros
+     - BIST_MAP bits
+   * - 0
+     - lane 0 trace macros 0 and 1, lane 0 tap macro 0
+     - 0, 1, 4
+   * - 1
+     - lane 0 tap macros 1 to 3
+     - 5, 6, 7
+   * - 2
+     - lane 1 trace macros 0 and 1, lane 1 tap macro 0
+     - 2, 3, 8
+   * - 3
+     - lane 1 tap macros 1 to 3
+     - 9, 10, 11
+   * - 4
+     - histogram macros 0 and 1
+     - 12, 13
+
+With one lane the groups keep the same bit positions (trace macros 0 to 3 in
+bits 0 to 3, tap macros 0 to 7 in bits 4 to 11). The two-port macros are
+written on port B and read on port A, then read once more on port B with a
+final ``up(r0)``. The collar beside each macro expands the pattern and
+compares the read data from the macro's own capture register. At one
+operation per cycle a group of wide macros takes 5,120 cycles and the
+histogram group 5,632 cycles, about 26,100 cycles (218 us) in all.
+
+When the synchronized ``bist_en`` falls, every enable is low for a cycle,
+``BIST_EN`` falls, another cycle follows, and the post-reset sequence runs. A
+test still running is abandoned with ``bist_done`` low. A main reset during
+BIST mode clears the test, and the entry sequence runs again after release
+while ``bist_en`` stays high.
+
+---------------------------
+Clock gating and idle power
+---------------------------
+
+Idle standard-cell power (no traces, ring clock running) must be at most 15%
+of full load, and quarter load (one trace in four slots) at most 40%. The
+clock is therefore gated at the root for each region, and by register
+enables below that. The root gates are ``u_gate_lane[l]`` for each lane,
+``u_gate_end`` for the histograms, median and divider, and ``u_gate_bist``
+for the BIST sequencer and collars. Each macro's clock sits behind the root
+gate of its lane or of the trace-end units.
+
+Their enables come from flops in ``cmc_ctrl`` on the ungated branch beside
+the gates. ``cmc_ctrl`` opens a region's gate at least one cycle before a
+beat or pulse reaches it and keeps it open until the region reports idle.
+Every root gate is closed while the block is idle, that is, with no trace
+open, no trace-end work, no readback, no memory test and no post-reset
+window. In BIST mode every root gate is open.
+
+Only the following logic stays on the ungated ``clk`` branch: the two input
+stages, the trace detector, the state of ``cmc_ctrl``, the gate enables, the
+reset synchronizers, the main-side synchronizers of the configuration
+handshake, of ``bist_en`` and of ``bist_start``, and the main side of the
+status handshake with its acknowledge synchronizer. Its held set loads
+through its own enable. These synchronizers must sample while every region
+is asleep, so that a configuration write, status, and a memory test work
+from idle. ``cmc_out`` is on the ungated clock with its data flops loading
+only with a valid beat. The ring node forwards every byte and stays clocked,
+and the register file writes through gates.
+
+Yosys ``clockgate`` with ``sg13g2_slgcp_1`` gates every register bank with an
+enable, and at least 90% of flops must sit behind a gate. The gated fraction,
+and the idle and quarter-load power ratios, are to be measured on the final
+netlist by the idle, quarter and workload runs and entered here.
+
+----------------------
+Floorplan and clocking
+----------------------
+
+Outline
+=======
+
+The outline is a 5:1 strip between two neighbors, sized by 52% starting
+utilization counting standard cells and macros over the core. The macros
+occupy 1.978 mm2, twelve wide macros of 784.48 x 191.34 um (1.801 mm2) and two
+histogram macros of 402.61 x 219.77 um (0.177 mm2). The plan's estimate of
+about 31,000 cells takes about 0.45 mm2, or 14.5 um2 per cell. For c mm2 of
+cells the core area is ``(1.978 + c) / 0.52`` and the core width is
+``W = sqrt(5 * (1.978 + c) / 0.52)`` mm. With c = 0.45 the core is 4.670 mm2,
+4,832 um wide and 966 um high. The die adds the flow's core margin on every
+side. The cell area from trial synthesis replaces the estimate.
+
+Macro rows and fit
+==================
+
+Lane 0 owns the west half and lane 1 the east half, so no lane reads a macro
+in the other half. In each half three wide macros stand along the north edge
+(R0, pins facing south) and three along the south edge (MX, pins facing
+north). The two trace macros of a lane stand nearest the center, because the
+input arrives there, and the four tap macros stand beyond them.
+
+A row of six wide macros needs 4,706.9 um. With 6 um at each end, 8 um between
+neighbors and a 40 um center gap, it needs 4,790.9 um. The rows fit while
+``W >= 4,791`` um, that is, while synthesis gives at least 0.409 mm2 of
+cells, about 28,200 cells. The margin at the estimate is 41 um of width, or
+0.04 mm2 of cells, about 9%. Below that the rows close up to 2 um gaps and a
+20 um center gap (4,746.9 um), which holds down to 0.365 mm2, about 25,200
+cells. Below that five wide macros stand in each row, and the last two stand
+back to back on the band's center line, with the clearances of the next
+section checked again. The choice of ``LANES`` is checked against this
+condition.
+
+Middle band and histogram clearance
+===================================
+
+The band between the rows is ``966 - 2 x 191.34 = 583`` um high and holds the
+logic, with each lane's datapath in the middle of its half. The histogram
+macro of each channel position sits just beside the center line, position 0
+on the west and position 1 on the east, centered in the band's height. The
+clear space above and below it is ``(583 - 219.77) / 2 = 182`` um, and must
+be at least 150 um. The clock, enable and address pins of each north trace
+macro lie at 376 to 409 um along its 784 um edge, right above the outer half
+of a histogram macro, and about 170 pins there need some 70 um of channel plus
+room for their capture flops and collars. At the fit limit of the rows the
+clearance is still 178 um, and with closed-up rows 173 um.
+
+Pins
+====
+
+The demodulator pins (``dmd_*``), ``clk`` and ``rst_n``, 36 in all, lie in the
+40 um center gap of the north row. The framer pins (``frm_*``), 34 in all, lie
+in the center gap of the south row. The ring, scan, test and BIST pins, 42 in
+all, lie on the west short edge beside the ring node and register file. No
+pin lies on the east edge.
+
+Regions
+=======
+
+Placement regions keep each lane's cells in its half. The shared trace-end
+units, the clock root and the root gates sit in the center. The ring node and
+the register file sit at the west end. Soft blockages keep logic out of
+channels too narrow to route, such as the gaps between macros.
+
+Clocking
+========
+
+``clk`` is the ADC clock divided by two outside the block and arrives as a
+plain clock at the north center. The clock root sits on the center line in
+the clearance north of the histogram macros, with the four root gates beside
+it and their enable flops next to them. The tree of each gated region starts
+at its root gate, and each half's tree reaches its macros from the center.
+``ring_clk`` enters on the west edge and serves only the ring node, the
+register file and the ring side of the crossings at the west end. The timing
+modes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case analysis
+   * - ``func``
+     - 8.333 ns
+     - 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1, ``bist_en`` 0
+   * - ``bist``
+     - 8.333 ns
+     - 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 1
+
+----------
+Power grid
+----------
+
+The grid uses TopMetal1 and Metal5, and signals use Metal1 to Metal5.
+TopMetal1 straps run the full height and are the block's supply pins. They
+reach the Metal1 follow-pins through via stacks, because Metal5 and Metal1
+are both horizontal and cannot cross. Metal5 straps run across the macros,
+cross their Metal4 supply stripes and join the TopMetal1 straps above them.
+The block draws nothing on TopMetal2, which belongs to the chip.
+
+The chip's TopMetal2 rails cross the block along its length, VDD at one
+quarter of the height from the north edge and VSS at one quarter from the
+south edge. Each rail drops six taps at ``x = (2i+1) W / 12``, i = 0 to 5,
+which is 403, 1,208, 2,013, 2,819, 3,624 and 4,429 um for W = 4,832 um. A
+TopMetal1 strap of each net lies under every tap of its rail, and sign-off
+feeds each net at those six points.
+
+The static IR limit is 2% per rail at 1.25 times full-load power. The
+workload run is full load, so the limit at its power is 2% / 1.25 = 1.6%,
+19.2 mV at 1.2 V. The drop is to be measured by sign-off at the workload's
+power and entered here.
+
+----
+Test
+----
+
+Every flop is on a scan chain. Eight chains are stitched by placement, chains
+0 to 6 in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, on
+``scan_in[i]`` and ``scan_out[i]``. Both clocks shift at 25 MHz. Clock gates
+take ``scan_en`` on their test enable, and ``test_mode`` selects the raw
+reset past each synchronizer. The chain lengths are set by scan insertion
+and are to be measured on the final netlist. ``scan_out`` is tied to 0 in the
+RTL, because the chains exist only after the flow stitches them.
+
+----------------
+Correction lanes
+----------------
+
+``LANES`` is 1 or 2. Trial synthesis counts both values, and the value
+nearest 31,000 cells is kept, provided the rows of section `Macro rows and
+fit`_ still fit. The effects of the choice are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``LANES = 2``
+     - ``LANES = 1``
+   * - channels read per cycle
+     - 2 (one per lane)
+     - 1
+   * - trace and tap macros per lane
+     - 2 and 4
+     - 4 and 8
+   * - root gates
+     - 4
+     - 3
+   * - output
+     - a beat every cycle
+     - a beat every second cycle
+   * - first to last output beat, 8,192 channels
+     - 4,096 cycles
+     - 8,191 cycles
+   * - trace period, back-to-back 8,192 channels
+     - 4,656 cycles
+     - 8,489 cycles
+
+With one lane the readback takes two cycles per beat, so the input of a new
+trace could overtake it in the trace buffer. A new trace is therefore
+accepted only when, in addition to rules a to c, the readback of the previous
+trace has read at least ``min(B_new, B_prev)`` channels, that is, once it has
+passed the middle of a trace of equal length, and the collision rule holds as
+``t - L >= 2 B_prev - B_new + 1``. The trace rate then falls to 55% of the
+two-lane rate. The single lane reads all twelve wide macros from the center
+of the strip, so its macro paths are about twice as long, and with fewer
+cells the rows may not fit. ``out_cycles`` then misses its limit of 4,096, so
+that choice also goes back to the limits.
+
+------------
+Verification
+------------
+
+The self-checking testbench compares every corrected channel with the
+reference model and prints the figures below. The limits bind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Figure
+     - Meaning
+   * - ``latency_cycles``
+     - largest count from a trace's last input beat to its first output beat
+       at the ports, over the run (at most 540)
+   * - ``out_cycles``
+     - largest count of cycles from the first to the last output beat of an
+       8,192-channel trace, inclusive (at most 4,096)
+   * - ``full_traces``
+     - 8,192-channel traces checked against the model in the workload run
+       (at least 3)
+
+The gating checks are assertions bound into the design, listed below. Each
+is disabled while its domain's synchronized reset is low, and a property that
+looks at the previous cycle is not checked in the first cycle after
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Assertion
+     - Property
+   * - ``a_no_enable_idle``
+     - while the block is idle, every macro enable is low
+   * - ``a_one_enable_per_word``
+     - within one trace, each trace word is written once and read once, each
+       tap word is read at most once and written once, and no macro port is
+       enabled without an access
+   * - ``a_hist_port_bucket``
+     - ports A and B of a histogram macro never address one bucket in one
+       cycle while both are enabled
+   * - ``a_bist_en_rule``
+     - every macro enable is low in the cycle before, the cycle of and the
+       cycle after each change of the registered ``BIST_EN``
+   * - ``a_root_gates_idle``
+     - every root gate enable is low while the block is idle, and a region's
+       gate is open in the cycle before a beat or pulse reaches it
