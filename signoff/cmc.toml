@@ -39,3 +39,12 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# Budgets of the ports that the specification leaves open: the demodulator's
+# budget at least, the same driver and load as the data ports
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.75]
+driver    = "sg13g2_buf_2"
+load_ff   = 10

@@ -1,0 +1,56 @@
+# -----------------------------------------------------------------------------
+# synth.tcl  Yosys synthesis with clock gating
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Coarse synthesis
+synth -run :fine
+
+# Kept hierarchy
+# The lane units and histograms stay modules, so that their cells carry the
+# instance path that the placement regions select on.
+foreach unit {cmc_lane cmc_trace_buf cmc_tap_bank cmc_hist} {
+  setattr -mod -set keep_hierarchy 1 *${unit}*
+}
+synth -flatten -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# Fine synthesis
+synth -top $::env(DESIGN_NAME) -run fine:
+chformal -remove
+delete t:\$print
+opt -purge
+
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Clock gates
+# Every register bank with an enable gets its own sg13g2_slgcp_1. The test
+# enable is tied low here and moved to scan_en when scan flops are swapped in.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 1
+
+# Flip-flops
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Logic mapping
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat -top $::env(DESIGN_NAME) {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
