@@ -8,9 +8,11 @@ Kurashiki-CMC design review
 Kurashiki-CMC is reviewed against its requirements before design work and
 again when later work changes the architecture. Each finding was shown with a
 concrete failing case, and the plan was then fixed. The bench runs are named
-by their plusargs, the assertions by their property names in section 14 of
-the Kurashiki-CMC specification (Verification), and the flow runs by the
-check that covers them.
+by their plusargs, the assertions by their names in section 14 of the
+Kurashiki-CMC specification (Verification), and the flow runs by the check
+that covers them. The assertions run in the project's own bench target
+(``make bench``) and not in the sign-off bench, because the sign-off bench
+counts a bind as reaching inside the design.
 
 ------------------
 Review of the plan
@@ -19,7 +21,8 @@ Review of the plan
 The review took ordinary operation, limits, errors, mode changes, and the
 area, timing, power and IR budgets through the plan step by step. It
 recomputed these and found them to hold: the 306-cycle latency and the
-520-cycle histogram release against the 560-cycle gap, tap write-back on an
+520-cycle histogram release against the 560-cycle gap (306 and 518 cycles as
+built), tap write-back on an
 odd latency, histogram forwarding for runs such as b b b and b c b, the SRAM
 read path at the slow corner (about 1.0 ns left at the pins), the port
 budgets, the root-gate enable paths, and a static IR estimate of about 8 mV
@@ -61,7 +64,7 @@ The findings are listed below. R1 to R8 are serious and R9 to R14 minor.
        channel plus room for capture flops and collars.
      - serious
      - The histogram macros are centered in the band's height with at least
-       150 um clear above and below (182 um at the estimate).
+       150 um clear above and below (188.3 um in the built outline).
      - the floorplan check of pin-edge clearance, and the placed congestion
        map
    * - R4
@@ -94,7 +97,7 @@ The findings are listed below. R1 to R8 are serious and R9 to R14 minor.
        every enable low a cycle either side of a registered ``BIST_EN``, and
        runs the post-reset sequence on exit. The march runs on one group of
        at most three wide macros at a time.
-     - ``test=bist`` on the RTL and the final netlist, ``a_bist_en_rule``
+     - ``test=bist`` on the RTL and the final netlist, ``a_bist_switch``
    * - R7
      - Configuration loads while the block is idle with all four root gates
        closed. The configuration-request and ``bist_start`` synchronizers sat
@@ -102,16 +105,18 @@ The findings are listed below. R1 to R8 are serious and R9 to R14 minor.
      - serious
      - Those synchronizers stay on the ungated branch.
      - ``test=bist`` (configuration write and memory test from idle),
-       ``a_root_gates_idle``
+       ``a_closed``
    * - R8
      - The core width is ``sqrt(5 (1.978 + c) / 0.52)`` mm for c mm2 of
        cells. At c = 0.41 it is 4,792 um, what the rows need. ``LANES = 1``
        at 24,000 cells (c = 0.348) gives 4,729 um, and the rows no longer
        fit.
      - serious
-     - The specification states the fit condition (0.409 mm2), a closed-up
-       row (4,746.9 um, 0.365 mm2) and a five-per-row fallback, and the
-       ``LANES`` choice is checked against it.
+     - The specification states the fit condition (0.409 mm2 of cells for
+       4,791 um), a closed-up row (4,746.9 um, 0.365 mm2) and a five-per-row
+       fallback, and the ``LANES`` choice is checked against it. Trial
+       synthesis gives 0.507 mm2 for ``LANES = 2`` without the ABC buffers,
+       so the core is 4,888.8 um wide and the rows fit with 98 um to spare.
      - trial synthesis cell area and the floorplan check, recorded with the
        runs
    * - R9
@@ -120,13 +125,13 @@ The findings are listed below. R1 to R8 are serious and R9 to R14 minor.
      - minor
      - A trace is accepted once the readback has passed the middle of the
        previous trace.
-     - the bench built with ``LANES = 1``
+     - ``test=one_lane`` with ``LANES = 1``
    * - R10
      - A read and a write of one bucket on the two ports in one cycle may
        disturb the write.
      - minor
      - That read is not issued and the forwarded count is used.
-     - ``a_hist_port_bucket``, and the b b b and b c b patterns in
+     - ``a_bucket_clash``, and the b b b and b c b patterns in
        ``test=gap_sweep``
    * - R11
      - With DELTA 0 and no reference or median power the gain divides by
@@ -154,7 +159,7 @@ The findings are listed below. R1 to R8 are serious and R9 to R14 minor.
        breaks.
      - minor
      - The interface states the one-lane output pattern.
-     - the bench built with ``LANES = 1``
+     - ``test=one_lane`` with ``LANES = 1``
 
 -----------
 Later cases
@@ -178,7 +183,8 @@ in brief, with the design's answer and the run that covers it.
        long trace, or the two readbacks would collide.
      - The collision rule. A trace is accepted only if the previous readback,
        including its last tap write, ends by the new trace's earliest
-       readback start, otherwise it is refused as an overrun.
+       readback start, otherwise it is refused as an overrun. As built the
+       rule is ``t - L >= n_prev - B_new + 13``.
      - ``test=taps``
    * - 2
      - An INIT taken by the configuration copy of the next trace cleared the
@@ -195,7 +201,10 @@ in brief, with the design's answer and the run that covers it.
        was never written.
      - The set is sent from a transfer register without reset, and after a
        ring reset the ring side waits 8 ``ring_clk`` cycles before reloading
-       it. The status set is sent the same way under main reset.
+       it. The status set is also sent from a register without reset. The
+       main side reloads it at once after a main reset, so the minimum
+       ``rst_n`` of 20 ``clk`` cycles outlasts any ring-side capture that the
+       reset triggers.
      - ``test=ring_traffic``, ``test=resets``
    * - 4
      - In an idle block with every region asleep, beats without a
@@ -220,3 +229,34 @@ in brief, with the design's answer and the run that covers it.
        with SHORT, and only completely received traces finish their
        readback.
      - ``test=bist``
+
+-------------------------
+Cases in the built design
+-------------------------
+
+Two cases were found when the documents were checked against the built RTL.
+The table below gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Case
+     - Failing case
+     - Answer
+     - Covered by
+   * - 7
+     - INIT is written once, so the ring's init_toggle is 1. A ring reset
+       returns it to 0 while the main side keeps 1, and the first transfer
+       after the reset acts as INIT, so the next trace starts from the
+       initial taps. STATUS_CLEAR behaves the same way.
+     - None in the RTL. The specification states the behaviour, and a
+       controller that writes each command twice keeps both toggles at 0.
+     - not covered, no run writes CTRL before a ring reset
+   * - 8
+     - After a main reset the main side reloads the status transfer register
+       at once. A 4-cycle reset ends before a ring-side capture that the
+       reset triggered, which can then sample the register while it changes.
+     - The minimum ``rst_n`` is 20 ``clk`` cycles (167 ns), which outlasts
+       that capture (160 ns).
+     - not covered, ``test=resets`` applies 4-cycle resets

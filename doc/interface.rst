@@ -215,8 +215,10 @@ low between beats. There is no ready, and every beat is taken or dropped as
 section 6 of the specification (Trace acceptance and errors) says.
 
 Full-rate traffic is back-to-back traces with at least 560 cycles from the
-last beat of one trace to the first beat of the next. Every such trace of the
-same or greater length than the one before is accepted.
+last beat of one trace to the first beat of the next. With two lanes every
+such trace of the same or greater length than the one before is accepted.
+With one lane the gap must be longer, as section 13 of the specification
+(Correction lanes) gives.
 
 -------------
 Framer output
@@ -310,9 +312,12 @@ write nor writes anything. A claimed read returns the register value sampled
 on the edge that receives byte 1. A claimed write changes the register on the
 edge that receives byte 3, and its bytes are forwarded unchanged apart from
 the hop. Because a claimed frame leaves with hop 255, no later node claims
-it, provided the ring has at most 255 nodes. After ``ring_rst_n`` is released
+it, provided the ring has at most 255 nodes. ``ring_out_data`` holds its
+last value while ``ring_out_valid`` is low. After ``ring_rst_n`` is released
 the node forwards nothing (``ring_out_valid`` low) and claims nothing until it
-has seen ``ring_in_valid`` low for one cycle.
+has seen ``ring_in_valid`` low for one cycle. The first byte of a frame can
+be taken on the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, with
+``ring_in_valid`` low on the third.
 
 .. ring-frame-end
 
@@ -347,7 +352,8 @@ continuously. The registers are listed below.
      - WO, reads 0
      - 0
      - bit 0 INIT initializes the taps, bit 1 STATUS_CLEAR clears the sticky
-       STATUS bits and REFUSED
+       STATUS bits and REFUSED. A ring reset can act as either command, as
+       section 5.3 of the specification (Crossings) describes.
    * - 0x02
      - CHANNELS
      - RW
@@ -426,9 +432,10 @@ continuously. The registers are listed below.
        to 3 and bits 4 to 11 tap macros 0 to 7.
 
 Registers 0x10 to 0x15 read 0 after a ring reset until the next status
-transfer, and 0 after a main reset apart from the live bits. LAST_REF and
-LAST_MED change when a trace's median is ready, TRACES when its last tap word
-is written, and a discarded trace changes none of them. The STATUS bits are
+transfer, and 0 after a main reset apart from the live bits. LAST_REF
+changes when a trace's reference average is ready, a few cycles after its
+last beat, LAST_MED when its median is ready, and TRACES when its last tap
+word is written. A discarded trace changes none of them. The STATUS bits are
 listed below. Sticky bits stay set until CTRL.STATUS_CLEAR or a main reset,
 and live bits follow the state.
 
@@ -509,16 +516,21 @@ are not visible at the ports apart from the values checked by the model.
        (internal).
    * - one histogram bucket on ports A and B in one cycle
      - Never issued. The read is suppressed and takes the forwarded count
-       (internal, checked by ``a_hist_port_bucket``).
+       (internal, checked by ``a_bucket_clash``).
    * - both channels of one beat in one bucket
      - Both count, because they go to different histogram macros.
    * - trace-buffer write and readback read on one macro in one cycle
      - The read goes first and the write follows one cycle later from the
        lane's write register. No data is lost (internal).
+   * - last trace word completing behind a word still in the write register
+     - The last word waits one more cycle in the packing register. No data is
+       lost (internal).
    * - tap write-back and tap read on one macro
      - Never in one cycle within a trace, because the write-back latency is
        odd. A readback starts after the previous trace's last tap write, so
        each trace reads the taps that the previous trace wrote.
+   * - tap mark clear and tap write in one cycle
+     - The clear wins (internal).
    * - ring write during traffic
      - Traces already accepted keep their copy. A trace accepted after the
        write reached the main set uses the new value. Before that bound
@@ -528,14 +540,19 @@ are not visible at the ports apart from the values checked by the model.
        until the defaults are transferred after the ring side's 8-cycle
        wait, and traces accepted meanwhile use it. The frame passing the node
        is cut, and a write whose byte 3 had not arrived is not made.
+   * - ring reset after an odd number of INIT or STATUS_CLEAR writes
+     - The first transfer after the reset acts as that command, because the
+       ring side's toggle returns to 0 while the main side keeps its last
+       value.
    * - ring reset during a configuration transfer
      - The main side captures either the complete old set or the next
        complete set, never a mixture, because the transfer register has no
        reset and is reloaded only after the 8-cycle wait.
    * - main reset during a status transfer
-     - The ring side captures either the complete old status set or the next
-       one, because the status transfer register has no reset and the main
-       side waits 32 ``clk`` cycles after release before reloading it.
+     - The ring side captures the complete old status set, because the
+       status transfer register has no reset and a ``rst_n`` of the minimum
+       length outlasts the capture. The main side reloads the register from
+       the first cycle after release.
    * - start-of-trace on the two edges that release the main reset
      - Ignored without any count. Its later beats set EXTRA.
    * - start-of-trace in the post-reset window
@@ -543,8 +560,9 @@ are not visible at the ports apart from the values checked by the model.
    * - start-of-trace during a memory test or its entry
      - Refused, OVERRUN set, REFUSED incremented.
    * - memory test entry with a trace still arriving
-     - The trace is discarded (SHORT). Traces received completely finish
-       their readback before the macros switch.
+     - The trace is discarded (SHORT), and its remaining beats are dropped
+       without EXTRA. Traces received completely finish their readback
+       before the macros switch.
    * - start-of-trace while an accepted trace is still arriving
      - The open trace is discarded (SHORT), and the new start-of-trace is
        refused because the discarded counts must first be cleared.
@@ -553,25 +571,39 @@ are not visible at the ports apart from the values checked by the model.
        read back keeps its stored taps. The accepting trace starts from the
        initial taps, because the mark is cleared when its readback starts,
        after the previous trace's last tap write.
+   * - INIT in the cycle of an acceptance
+     - The accepted trace takes it.
+   * - INIT taken by a trace that is then discarded
+     - The INIT is lost, and the taps stay as they are.
    * - INIT while idle
      - The next accepted trace starts from the initial taps.
    * - a shorter trace after a long one
      - Refused as an overrun unless the collision rule d of section 6.1 of
-       the specification (Acceptance) holds, in its one-lane form of section
-       13 where ``LANES = 1``. The long trace is corrected with its own values
-       throughout.
+       the specification (Acceptance) holds, with the overtaking rule of
+       section 13 where ``LANES = 1``. The long trace is corrected with its
+       own values throughout.
    * - STATUS_CLEAR and a new status event in one cycle
-     - The event is kept, and REFUSED reads 1 if the event is a refusal.
+     - The event is kept. A refusal in that cycle is added to the old
+       REFUSED count, which is then not cleared.
    * - two writes of one CTRL bit within 8 ``ring_clk`` cycles
      - They may cancel. A controller writes CTRL at most once in 8
        ``ring_clk`` cycles.
    * - INIT and STATUS_CLEAR in one write
      - Both act.
-   * - ``bist_start`` outside BIST mode or during a running test
+   * - ``bist_start`` outside BIST mode, or during the entry
      - Ignored.
+   * - ``bist_start`` during a running test
+     - The test starts again from the first group, with ``bist_done`` low
+       and BIST_MAP cleared.
+   * - ``bist_en`` falling during the drain before the switch
+     - The block returns to normal operation without switching.
    * - ``bist_en`` falling during a running test
      - The test is abandoned with ``bist_done`` low, and the exit sequence
        and post-reset window follow.
+   * - main reset in BIST mode
+     - ``BIST_EN`` falls with every enable at once and the test is cleared.
+       After the post-reset window the entry runs again while ``bist_en``
+       stays high.
    * - main and ring reset together
      - Each acts as it does alone. The post-reset window lasts until the
        first configuration capture after the ring side's wait.
@@ -582,27 +614,32 @@ Integration notes
 
 ``clk`` and ``ring_clk`` are asynchronous, and no phase relation is assumed.
 ``clk`` is the ADC clock divided by two outside the block and arrives as a
-plain clock. Both clocks must run while their resets are asserted.
+plain clock. Both clocks must run while either reset is asserted.
 
 Both resets assert asynchronously and may be released asynchronously, since
-each is synchronized inside. Each must be held for the minimum length given
-in section 7.3 of the specification (Minimum lengths). Either domain may be
-reset alone at any time, as section 7 of the specification (Resets)
-describes. At power-up both resets are asserted.
+each is synchronized inside. ``rst_n`` must be held for at least 20 ``clk``
+cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, as section 7.3
+of the specification (Minimum lengths) explains. Either domain may be reset
+alone at any time, as section 7 of the specification (Resets) describes. At
+power-up both resets are asserted.
 
 ``scan_en`` and ``test_mode`` are static. They are 0 in functional use and in
 the memory test, and 1 in scan shift. ``bist_en`` is static for timing but may
 change at any time, because it is synchronized. Traces are refused while it
 is high, and it must stay high until ``bist_done`` rises. ``bist_start`` is
-asynchronous and must stay high for at least 3 ``clk`` cycles so that its
-rising edge is seen. ``bist_done`` and ``bist_fail`` change on ``clk`` and are
-also visible in STATUS and BIST_MAP.
+asynchronous. It must rise after BIST_MODE reads 1, and it must stay high,
+and low between starts, for at least 3 ``clk`` cycles so that each edge is
+seen. ``bist_done`` and ``bist_fail`` change on ``clk`` and are also visible
+in STATUS and BIST_MAP.
 
 The ring node has no address strap. A frame reaches the node whose position
 equals its hop, counted from 0 at the first node after the ring controller.
 After a ring reset the controller must leave ``ring_in_valid`` low for at
-least one cycle before the node forwards again.
+least one cycle before the node forwards again. A controller that wants a
+ring reset to issue no command writes each CTRL command twice, in separate
+transfers at least 8 ``ring_clk`` cycles apart.
 
 The supply pins are TopMetal1 straps running the full height of the block.
 The chip's TopMetal2 rails and taps are placed as section 11 of the
 specification (Power grid) describes, and the block uses no TopMetal2.
+

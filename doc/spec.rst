@@ -24,8 +24,8 @@ trace takes 4,096 cycles in and 4,096 cycles out, back to back.
 
 The block is one flat hardened level with top module ``cmc``, built in IHP
 SG13G2 with OpenROAD-flow-scripts and the project's own Tcl hooks. It holds
-14 SRAM macros and, in the plan's estimate, about 31,000 standard cells until
-trial synthesis gives the figure. Configuration arrives over a byte-wide
+14 SRAM macros and about 34,000 standard cells (34,424 in trial synthesis,
+against the plan's estimate of 31,000). Configuration arrives over a byte-wide
 daisy-chained register ring on its own 25 MHz clock. A memory BIST
 controller written as RTL drives the macros' BIST ports. Ports and
 registers, and the outcome wherever two requests meet on one resource, are
@@ -42,7 +42,8 @@ input. The two histograms belong to the two channel positions of the
 interface and exist for either value of ``LANES``. Section
 `Correction lanes`_ describes the one-lane build.
 
-A beat passes two always-on register stages after the pins. From there it
+A beat passes three always-on register stages after the pins, the port
+register, the acceptance decision and the beat stream. From there it
 goes to the reference accumulator, to the histogram of its channel position
 and to the trace buffer of its lane. At the last beat the trace-end units
 scan both histograms, select the median, and compute the per-trace gains
@@ -125,7 +126,8 @@ Trace timeline and latency
 The budget below runs from the last input beat at the port to the first
 output beat at the port and must stay at or under 540 cycles. The histogram
 clear must end before the next trace's first update, which comes at least
-560 cycles after the last beat.
+560 cycles after the last beat. Every step is fixed, and the readback start
+(``RB_LATENCY``) is 298 cycles after the last beat.
 
 .. list-table::
    :header-rows: 1
@@ -134,20 +136,26 @@ clear must end before the next trace's first update, which comes at least
    * - Step
      - Cycles
      - From the last beat
-   * - input stages and last histogram update, scan start
-     - 5
+   * - input stages (port register, acceptance decision, beat stream)
+     - 3
+     - 3
+   * - scan start, sent to both histograms together
+     - 2
      - 5
    * - scan of both histograms, buckets 2i and 2i+1 per cycle
      - 256
      - 261
-   * - median select
-     - 5
-     - 266
-   * - power, divide, gains
-     - 30
-     - 296
-   * - gains to both lanes, readback start
+   * - scan data capture
      - 2
+     - 263
+   * - median select
+     - 2
+     - 265
+   * - gain start, power, shift search and both divisions
+     - 32
+     - 297
+   * - readback start
+     - 1
      - 298
    * - readback pipeline to the first output beat
      - 8
@@ -156,32 +164,35 @@ clear must end before the next trace's first update, which comes at least
      - 256
      - 517
    * - histograms free for the next trace
-     - 3
-     - 520
+     - 1
+     - 518
 
-The first output beat is therefore planned 306 cycles after the last input
-beat, 234 cycles inside the limit. The histograms are free 520 cycles after
-the last beat, 40 cycles before the earliest next update. This release point
-of 520 cycles is the design value that trace acceptance uses. The latency
-measured at the ports (``latency_cycles``) is to be measured by the workload
-run and entered here.
+The first scan read comes in the cycle after the scan start, or three cycles
+after the last update if one is still in flight. The first output beat leaves
+306 cycles after the last input beat, 234 cycles inside the limit, and the
+workload run measured ``latency_cycles`` of 306. The histograms are free 518
+cycles after the last beat, 42 cycles before the earliest next update.
 
-The readback of a trace starts only after the previous trace's last tap
-write. A lane's readback ends with that write 13 cycles after its channel
-count has elapsed from the readback start, and the next readback may start
-one cycle later. When the acceptance rule of section
-`Acceptance`_ is met this wait is therefore at most 14 cycles, and the
-latency stays far inside the limit.
+A lane reads n channels from its readback start RB, where n is its channel
+count rounded up to an even number, or twice the beats with one lane. Each
+tap word is written back 11 cycles after its read, so the lane's last tap
+write and its done pulse follow at RB + n + 11. The next readback may start
+from RB + n + 13. Rule d of section `Acceptance`_ keeps every readback start
+at or after that cycle, so a readback never waits for the one before it.
 
 Readback and output
 ===================
 
 With two lanes, lane channel j (channel 2j + l of lane l) is read in cycle
-RB + j, where RB is the readback start. Both lanes start together, and the
-output carries one beat per cycle with no bubble inside a trace.
-``frm_sot`` marks the first corrected beat. The first-to-last output span of
-an 8,192-channel trace is 4,096 cycles inclusive. The data outputs load only
-with a valid beat and hold their value while ``frm_valid`` is low.
+RB + j. Both lanes start together, and the output carries one beat per cycle
+with no bubble inside a trace. When a trace has an odd number of beats, each
+lane runs one pad channel after its last channel. The pad channel writes back
+the unused half of the last tap word unchanged and gives no output.
+
+The first output beat leaves 8 cycles after RB, with ``frm_sot`` high. The
+workload run measured ``out_cycles`` of 4,096, the first-to-last output span
+of an 8,192-channel trace. The data outputs load only with a valid beat and
+hold their value while ``frm_valid`` is low.
 
 ----------
 Arithmetic
@@ -315,7 +326,10 @@ Every macro has ``MEN`` low whenever it is not accessed, ``*_DLY`` tied high,
 every bit mask high and ``REN = MEN & ~WEN``, so write-through is never used.
 The read data of every macro goes straight into a capture register at its
 pins, because the macro's clock-to-output at the slow corner takes about
-6.5 ns of the 8.333 ns period.
+6.5 ns of the 8.333 ns period. The capture register loads in the cycle after
+every read on either port, from the functional or the BIST port as
+``BIST_EN`` selects. The macro's BIST clock pin takes the same clock as its
+functional port.
 
 Access schedule
 ===============
@@ -326,17 +340,22 @@ two lanes a lane writes a trace word every fourth beat and reads a tap word
 every second cycle, and the words rotate over the lane's macros, so each
 macro sees one read and one write in every eight cycles.
 
-The tap write-back latency is odd. Tap reads of a lane fall on even cycles
-after the readback start, so a write-back never meets a read on the same
-macro.
+Tap reads of a lane fall on even cycles after the readback start, and each
+word is written back 11 cycles after its read. The odd latency keeps every
+write-back off the macro and cycle of a read.
 
 The trace buffer holds one trace per lane, and the next trace overwrites it
 behind the readback. Trace writes follow the input while reads follow the
 readback, so for one gap in eight, or after a bubble, a write falls on the
 macro and cycle of a read. Each lane has a one-word write register for this
-case. The write gives way to the read and goes one cycle later. The next
-trace word of the lane is at least four cycles away, so one register is
-enough.
+case. The write gives way to the read and goes one cycle later. Reads come at
+most once in four cycles, so one register is enough, except at the end of a
+trace. There the last word can complete right behind a word still waiting in
+the register, and it then stays one more cycle in the packing register. This
+relies on no beat arriving in the cycle after a trace's last beat, which the
+acceptance rules guarantee. Every trace write has left the register 4 cycles
+after the last beat reaches the beat stream, and ``cmc_ctrl`` keeps the lane
+clocks running for that tail.
 
 Histogram update
 ================
@@ -358,15 +377,20 @@ Tap mark and initialization
 
 Taps are initialized without a burst of writes. Each lane keeps a mark in tap
 words. A word at or above the mark is not read, and its taps are W_REF_INIT
-and W_MED_INIT of the trace's copy. After a trace's readback the mark is the
-larger of the mark and the number of tap words of that trace. A main reset,
-the end of a memory test and the INIT command set the mark to 0.
+and W_MED_INIT of the trace's copy. Words are written back in ascending order,
+and each write raises the mark to the written word plus one when it is not
+already higher. After a readback the mark is therefore at least the number
+of tap words of that trace. A main reset, the end of a memory test and the
+INIT command set the mark to 0, and a clear wins over a write in the same
+cycle.
 
 INIT is held pending in the main domain, unaffected by later configuration
-transfers, until a trace is accepted. That trace's copy takes it, and the
-mark is cleared when that trace's readback starts, which is after the
-previous trace's last tap write. A trace still being read back therefore
-keeps its stored taps.
+transfers, until a trace is accepted. That trace's copy takes it, also when
+INIT arrives in the cycle of the acceptance. The mark is cleared when that
+trace's readback starts, which is after the previous trace's last tap write,
+so a trace still being read back keeps its stored taps. An INIT taken by a
+trace that is then discarded as short is lost, and the taps stay as they are
+until the next INIT.
 
 ------------------------
 Configuration and status
@@ -391,9 +415,11 @@ Crossings
 
 ``clk`` and ``ring_clk`` are asynchronous. Configuration crosses from the ring
 domain to the main domain as a held set with a toggle request and
-acknowledge, resent continuously. The set is {CHANNELS, REF_START, REF_SHIFT,
-FIBER_START, MU, DELTA, W_REF_INIT, W_MED_INIT, init_toggle, clear_toggle,
-ring_reset_mark}. It is sent from a transfer register without reset.
+acknowledge, resent continuously. The set is {beats, REF_START, REF_SHIFT,
+FIBER_START, MU, DELTA, W_REF_INIT, W_MED_INIT, init_toggle, clear_toggle}.
+It carries the clamped beat count rather than CHANNELS, and DELTA as written,
+since the gain unit applies ``max(DELTA, 1)``. It is sent from a transfer
+register without reset. The main set resets to the register defaults.
 
 When the ring side's request equals its synchronized acknowledge, the ring
 side loads the transfer register from the registers and flips the request on
@@ -405,20 +431,28 @@ stable for at least two ``clk`` cycles before capture.
 Writing CTRL.INIT flips init_toggle and writing CTRL.STATUS_CLEAR flips
 clear_toggle. When a captured toggle differs from the last one seen, the main
 side sets init_pending or clears the sticky status bits and REFUSED. Two
-writes of one CTRL bit that fall into one transfer cancel each other.
+writes of one CTRL bit that fall into one transfer cancel each other. After a
+main reset the first capture only records the toggles, so a main reset never
+issues a command.
 
-After a ring reset the ring side waits 8 ``ring_clk`` cycles before its first
-load, and that load carries ring_reset_mark. On a capture with the mark, the
-main side compares the toggles with their reset value 0, so a ring reset
-itself neither initializes the taps nor clears status, while a CTRL write
-made after the reset still acts. After a main reset, the first capture sets
-the last seen toggles without acting on them, unless it carries the mark.
+Both toggles return to 0 with the other ring registers, while the main side
+keeps its last seen values through a ring reset. After a ring reset the ring
+side waits 8 ``ring_clk`` cycles before its first load. A toggle that was 1 at
+the reset then reads as a change, and that capture acts as INIT,
+STATUS_CLEAR or both. This happens for a bit when an odd number of writes of
+it were made since the previous ring reset or power-up. Both commands can be
+repeated without harm, so a controller that writes each command twice, in
+separate transfers, keeps both toggles at 0, and a ring reset then issues no
+command.
 
 Status crosses back the same way from a main-side transfer register without
 reset. The set is STATUS, REFUSED, TRACES, LAST_REF, LAST_MED and BIST_MAP.
 The main side of both handshakes runs on the ungated clock. After a main
-reset the main side waits 32 ``clk`` cycles before its first load of the
-status transfer register.
+reset the main side loads the status transfer register from the first cycle,
+with no wait. A ring-side capture that the reset itself triggered must
+therefore end inside the reset, which the minimum length of ``rst_n`` in
+section `Minimum lengths`_ ensures. The ring side's status copy resets to 0
+with a ring reset.
 
 Bounds follow from the synchronizers. A request passes two flops and is acted
 on at the next edge, within 4 cycles of the receiving clock, so one round of
@@ -445,32 +479,42 @@ trace is still open, that trace is first discarded as a short trace. The new
 one is then accepted when all of the following hold, and refused otherwise.
 With no earlier trace since the post-reset window, b to d hold.
 
-a. The post-reset window has ended, and the block is neither in a memory test
-   nor entering one.
-b. The histograms are free, which holds from 520 cycles after the last beat
-   of the previous trace. After a discarded trace it holds from 520 cycles
+a. The post-reset window has ended, the synchronized ``bist_en`` is low, and
+   the block is not in a memory test or its entry or exit.
+b. The histograms are free, which holds from 518 cycles after the last beat
+   of the previous trace. After a discarded trace it holds about 518 cycles
    after the start-of-trace that discarded it, because the discarded counts
    are scanned and cleared as usual.
 c. The previous trace's readback has started, which b implies.
-d. The collision rule. The previous readback reads its last channel before
-   the new trace's earliest readback start. Both have the same latency from
-   their last beat, so with two lanes this is ``t - L >= B_prev - B_new + 1``.
-   The new readback then also waits for the previous trace's last tap write,
-   as section `Trace timeline and latency`_ describes.
+d. The collision rule. The previous readback must leave its lane free by the
+   new trace's earliest readback start. A lane is free from RB + n + 13, as
+   section `Trace timeline and latency`_ gives, so the rule is
+   ``t - L >= n_prev - B_new + 13``, where n_prev is B_prev rounded up to an
+   even number (``2 B_prev`` with one lane).
+e. With one lane, the overtaking rule of section `Correction lanes`_.
+
+Conditions a to c pass through a register, so each takes effect one cycle
+after the state that allows it. Rule d is held as a counter, loaded at the
+previous readback start and compared with B_new of the live main set.
 
 Rule d refuses a much shorter trace that follows a long one, because its
 readback would be due while the long trace is still being read back. After
 an 8,192-channel trace and a 560-cycle gap, the next trace needs at least
-7,074 channels. A trace refused by a to d sets OVERRUN and increments
-REFUSED, and all of its beats up to the next start-of-trace are dropped with
-no macro access. A start-of-trace that reveals a short trace is itself
-refused by b.
+3,549 beats (7,098 channels). A 2-channel trace is accepted from 4,108
+cycles after the last beat of an 8,192-channel trace (8,204 with one lane).
+With two lanes, a trace at least as long as the one before is always
+accepted at the 560-cycle gap.
+
+A refused start-of-trace sets OVERRUN and increments REFUSED, and all of its
+beats up to the next start-of-trace are dropped with no macro access. A
+start-of-trace that reveals a short trace is itself refused by b.
 
 Error outcomes
 ==============
 
 The outcomes below are the whole list. Each sticky bit stays set until
-CTRL.STATUS_CLEAR or a main reset.
+CTRL.STATUS_CLEAR or a main reset. A status event in the same cycle as
+STATUS_CLEAR is kept.
 
 .. list-table::
    :header-rows: 1
@@ -479,21 +523,23 @@ CTRL.STATUS_CLEAR or a main reset.
    * - Event
      - Outcome
      - Status
-   * - start-of-trace refused by a to d (overrun)
+   * - start-of-trace refused by a to e (overrun)
      - it and its beats up to the next start-of-trace are dropped without any
        macro access
      - OVERRUN, REFUSED + 1
-   * - start-of-trace or memory test entry while an accepted trace is open
-       (short trace)
+   * - start-of-trace, or the synchronized ``bist_en`` rising, while an
+       accepted trace is open (short trace)
      - the open trace is discarded, with no output and no tap write, and its
-       histogram counts are scanned and cleared
+       histogram counts are scanned and cleared. After a memory test entry
+       its remaining beats are dropped without EXTRA.
      - SHORT
-   * - valid beat without start-of-trace outside any trace, not after a
-       refused start-of-trace (extra beats)
+   * - valid beat without start-of-trace outside any accepted trace, other
+       than the beats after a refused start-of-trace or a discard (extra
+       beats)
      - ignored
      - EXTRA
-   * - ``dmd_valid`` low between the first and last beat of an accepted trace
-       (bubble)
+   * - ``dmd_valid`` low while an accepted trace is open, including one that
+       is later discarded (bubble)
      - the trace is processed normally
      - BUBBLE
    * - no reference channel in the trace
@@ -521,30 +567,47 @@ in reset.
 Main reset alone
 ================
 
-A main reset clears the trace pipeline, the main-domain state, the status
-bits and counters, and the tap marks. ``frm_valid`` falls at once, and every
-macro enable falls at once. A macro access cut by the assertion may leave
-its word undefined, which does no harm, because the histograms are cleared,
-the tap marks are 0 and the trace buffer is rewritten before any of them is
-read again. The configuration lives in the ring domain and is transferred
-again. A beat sampled on the two edges that release the synchronizer is
-ignored and counts for nothing, so the later beats of its trace set EXTRA.
+A main reset clears the trace pipeline, the main-domain state, STATUS,
+REFUSED, TRACES, LAST_REF, LAST_MED and the tap marks. ``frm_valid`` falls at
+once, and every macro enable falls at once. A macro access cut by the
+assertion may leave its word undefined, which does no harm, because the
+histograms are cleared, the tap marks are 0 and the trace buffer is
+rewritten before any of them is read again. The configuration lives in the
+ring domain and is transferred again.
+
+The synchronizer releases the main domain on the second rising ``clk`` edge
+after ``rst_n`` rises. A beat sampled on those two edges is lost. A
+start-of-trace there is neither accepted nor counted, and the later beats of
+its trace set EXTRA. A start-of-trace from the third edge on is refused and
+counted while the post-reset window runs.
+
+In BIST mode a main reset drops ``BIST_EN`` together with every enable and
+clears the test. The post-reset window then runs with the macros on their
+functional ports, and the entry sequence runs again while ``bist_en`` stays
+high.
 
 Ring reset alone
 ================
 
-A ring reset returns the registers to their defaults and leaves the transfer
-register untouched. The main set keeps its last captured values until the
-defaults are transferred, so traces in flight, and traces accepted meanwhile,
-never see a mixture of old and default values. The ring node stops
-forwarding at once and, after release, forwards and claims nothing until it
-has seen ``ring_in_valid`` low for one cycle, so the rest of a passing frame
-is cut. The ring side's status copy reads 0 until the next status transfer.
+A ring reset returns the registers to their defaults, including both CTRL
+toggles, and leaves the transfer register untouched. The main set keeps its
+last captured values until the defaults are transferred after the ring
+side's 8-cycle wait, so traces in flight, and traces accepted meanwhile,
+never see a mixture of old and default values. The first capture after the
+wait can act as INIT and STATUS_CLEAR, as section `Crossings`_ describes.
+
+The ring node stops forwarding at once. Its synchronizer releases on the
+second ``ring_clk`` edge after ``ring_rst_n`` rises, and the node then
+forwards and claims nothing until it has seen ``ring_in_valid`` low for one
+cycle, so the rest of a passing frame is cut. The first byte of a frame can
+be taken on the fourth edge after ``ring_rst_n`` rises, with
+``ring_in_valid`` low on the third. The ring side's status copy reads 0 until
+the next status transfer.
 
 Minimum lengths
 ===============
 
-Each reset must be held for the length below with its clock running. The
+Each reset must be held for the length below with both clocks running. The
 reason column lists what the reset must clear and why the length covers it.
 
 .. list-table::
@@ -555,60 +618,74 @@ reason column lists what the reset must clear and why the length covers it.
      - Minimum
      - Reason
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 20 ``clk`` cycles (167 ns)
      - Every main-domain flop with a reset, the reset synchronizers and the
-       main side of both handshakes clear at assertion. Pipeline data flops
-       without reset carry nothing once their valid flags are clear. The
-       latches of the root gates and of the register-enable gates take their
-       closed enables within one cycle. The configuration handshake recovers
-       from any acknowledge value, and a status capture that the reset's change
-       of request triggers on the ring side ends within 4 ``ring_clk`` cycles
-       (160 ns, 19.2 ``clk`` cycles), before the 32-cycle wait after release
-       ends. Four cycles cover the latches and both synchronizer stages with
-       margin.
+       main side of both handshakes clear at assertion, and the latches of
+       the root gates and of the register-enable gates take their closed
+       enables within one cycle. The reset changes the status request and
+       the configuration acknowledge. A ring-side status capture or
+       configuration load that this change, or a round already running,
+       triggers ends within 4 ``ring_clk`` cycles (160 ns) of the
+       assertion. The main side loads the status transfer register, and can
+       capture configuration, from the third ``clk`` edge after ``rst_n``
+       rises, so the reset must outlast those 160 ns.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The ring node, the registers, the ring-side synchronizers and the ring
        side of both handshakes clear at assertion, and the register-file
-       gate latches close within one cycle. A configuration capture that the
-       reset's change of request triggers on the main side ends within 4
-       ``clk`` cycles (33 ns), inside the reset. The 8-cycle wait after
-       release covers the ring-side acknowledge synchronizer (3 cycles) and
-       any capture still running, so the first load follows a complete
-       handshake.
+       gate latches close within one cycle. A configuration capture or
+       status load that the reset's change of request or acknowledge
+       triggers on the main side ends within 4 ``clk`` cycles (33 ns),
+       inside the reset. The 8-cycle wait after release covers the
+       ring-side acknowledge synchronizer (3 cycles) and any capture still
+       running, so the first load follows a complete handshake.
 
 Post-reset window
 =================
 
 After a main reset, at power-up and at the end of a memory test, the main
-domain clears both histograms on both ports (256 cycles), sets the tap marks
-to 0 and completes at least one configuration capture. INIT_BUSY reads 1 for
-the whole window. A start-of-trace in the window is refused and counted. With
-``ring_clk`` running and the ring out of reset, the window ends between 258
-and 300 ``clk`` cycles after ``rst_n`` rises. A start-of-trace in the first
-258 cycles is refused, one at 300 cycles or later is judged by the usual
-rules, and in between either outcome is allowed. With the ring in reset the
-window lasts until the first capture after the ring reset's wait.
+domain clears both histograms on both ports (256 cycles) and sets the tap
+marks to 0, both from the third cycle of the window. The window lasts until
+both histograms are idle and a configuration capture has arrived since the
+window began. INIT_BUSY reads 1 for the whole window, and a start-of-trace in
+it is refused and counted.
+
+With ``ring_clk`` running and the ring out of reset, a capture arrives long
+before the clear ends, so the clear sets the length. The window then ends
+263 ``clk`` cycles after ``rst_n`` rises (2 synchronizer edges, 3 cycles to
+the clear start, 256 cycles of clear, and 2 cycles to leave the window and
+register the acceptance), which simulation confirms. A start-of-trace before
+that is refused, and one after it is judged by the usual rules. With the ring
+in reset, the window lasts until the first capture after the ring reset's
+wait.
 
 -----------
 Memory test
 -----------
 
 ``bist_en`` is static and ``bist_start`` is asynchronous. Both are
-synchronized on the ungated ``clk`` branch. When the synchronized
-``bist_en`` rises, ``cmc_ctrl`` refuses new start-of-trace (OVERRUN,
-REFUSED), discards a trace whose input is incomplete (SHORT), and lets the
-completely received traces finish their readback. Every macro enable is then
-low for at least one cycle, the registered ``BIST_EN`` of every macro rises,
-and one more cycle with every enable low follows. BIST_MODE reads 1 from then
-on. A discarded trace never holds up the entry, so the test starts even when
-the demodulator has stopped in the middle of a trace.
+synchronized on the ungated ``clk`` branch. When the synchronized ``bist_en``
+rises, new start-of-trace are refused (OVERRUN, REFUSED), and a trace whose
+input is incomplete is discarded (SHORT) with the rest of its beats dropped.
+``cmc_ctrl`` then waits until the block is drained, with no open trace, no
+trace-end work, no readback pending or running, both histograms idle and the
+trace-buffer tail of 4 cycles over. Completely received traces therefore
+finish their readback. Every macro enable is then low for one cycle, the
+registered ``BIST_EN`` of every macro rises, and one more cycle with every
+enable low follows. BIST_MODE reads 1 from the rise of ``BIST_EN``, and every
+root gate is open in BIST mode. A discarded trace never holds up the entry,
+so the test starts even when the demodulator has stopped in the middle of a
+trace. If ``bist_en`` falls during the drain, the block returns to normal
+operation without switching.
 
 In BIST mode a rising edge of the synchronized ``bist_start`` starts the
-test. ``bist_done`` falls at the start and rises at the end, and ``bist_fail``
-is high when any macro failed. ``bist_fail`` holds until the next start or a
-main reset. A ``bist_start`` outside BIST mode or during a running test is
-ignored.
+test, and a rising edge during a running test starts it again from the first
+group. An edge outside BIST mode, including one during the entry, is
+ignored, so ``bist_start`` must rise after BIST_MODE reads 1. At the start
+``bist_done`` falls and the fail bits in BIST_MAP clear. At the end
+``bist_done`` rises and ``bist_fail`` is set when any macro failed. Both hold
+until the next start or a main reset. BIST_MAP shows each macro's fail bit as
+soon as its collar finds a mismatch.
 
 The test is March C- with solid backgrounds on 512 words::
 
@@ -640,19 +717,19 @@ load. The groups, in order, and their BIST_MAP bits are these.
      - histogram macros 0 and 1
      - 12, 13
 
-With one lane the groups keep the same bit positions (trace macros 0 to 3 in
-bits 0 to 3, tap macros 0 to 7 in bits 4 to 11). The two-port macros are
-written on port B and read on port A, then read once more on port B with a
-final ``up(r0)``. The collar beside each macro expands the pattern and
+With one lane the groups keep the same bit positions, with trace macros 0 to
+3 in bits 0 to 3 and tap macros 0 to 7 in bits 4 to 11. The two-port macros
+are written on port B and read on port A, then read once more on port B with
+a final ``up(r0)``. The collar beside each macro expands the pattern and
 compares the read data from the macro's own capture register. At one
 operation per cycle a group of wide macros takes 5,120 cycles and the
-histogram group 5,632 cycles, about 26,100 cycles (218 us) in all.
+histogram group 5,632 cycles, so a test takes about 26,120 cycles (218 us)
+from the rising edge of ``bist_start`` to ``bist_done``.
 
-When the synchronized ``bist_en`` falls, every enable is low for a cycle,
-``BIST_EN`` falls, another cycle follows, and the post-reset sequence runs. A
-test still running is abandoned with ``bist_done`` low. A main reset during
-BIST mode clears the test, and the entry sequence runs again after release
-while ``bist_en`` stays high.
+When the synchronized ``bist_en`` falls, the sequencer stops and its last
+operations drain for 5 cycles, ``BIST_EN`` falls, one idle cycle follows, and
+the post-reset window runs. A test still running is abandoned, and
+``bist_done`` stays low.
 
 ---------------------------
 Clock gating and idle power
@@ -667,22 +744,26 @@ for the BIST sequencer and collars. Each macro's clock sits behind the root
 gate of its lane or of the trace-end units.
 
 Their enables come from flops in ``cmc_ctrl`` on the ungated branch beside
-the gates. ``cmc_ctrl`` opens a region's gate at least one cycle before a
-beat or pulse reaches it and keeps it open until the region reports idle.
-Every root gate is closed while the block is idle, that is, with no trace
-open, no trace-end work, no readback, no memory test and no post-reset
-window. In BIST mode every root gate is open.
+the gates. An acceptance opens the lane and trace-end gates on the edge that
+loads the second input stage, one edge before the first beat reaches those
+regions on the beat stream. The lane gates stay open while the trace arrives
+and for the trace-buffer tail, open again at the gain start, about 32 cycles
+before the readback start, and close after the lanes' done pulse. The
+trace-end gate stays open until both histograms are idle. Every root gate is
+open in the post-reset window and in BIST mode, and closed while the block
+is idle, that is, with no trace open, no trace-end work, no readback, no
+memory test and no post-reset window.
 
-Only the following logic stays on the ungated ``clk`` branch: the two input
-stages, the trace detector, the state of ``cmc_ctrl``, the gate enables, the
-reset synchronizers, the main-side synchronizers of the configuration
-handshake, of ``bist_en`` and of ``bist_start``, and the main side of the
-status handshake with its acknowledge synchronizer. Its held set loads
-through its own enable. These synchronizers must sample while every region
-is asleep, so that a configuration write, status, and a memory test work
-from idle. ``cmc_out`` is on the ungated clock with its data flops loading
-only with a valid beat. The ring node forwards every byte and stays clocked,
-and the register file writes through gates.
+Only the following logic stays on the ungated ``clk`` branch: ``cmc_in`` with
+its three input stages and the trace detector, the state of ``cmc_ctrl``, the
+gate enables, the reset synchronizers, the main-side synchronizers of the
+configuration handshake, of ``bist_en`` and of ``bist_start``, the main side
+of the status handshake with its acknowledge synchronizer, and ``cmc_out``.
+The status transfer register loads through its own enable, and the data
+flops of ``cmc_out`` load only with a valid beat. These synchronizers must
+sample while every region is asleep, so that a configuration write, status,
+and a memory test work from idle. The ring node forwards every byte and stays
+clocked, and the register file writes through gates.
 
 Yosys ``clockgate`` with ``sg13g2_slgcp_1`` gates every register bank with an
 enable, and at least 90% of flops must sit behind a gate. The gated fraction,
@@ -697,14 +778,49 @@ Outline
 =======
 
 The outline is a 5:1 strip between two neighbors, sized by 52% starting
-utilization counting standard cells and macros over the core. The macros
-occupy 1.978 mm2, twelve wide macros of 784.48 x 191.34 um (1.801 mm2) and two
-histogram macros of 402.61 x 219.77 um (0.177 mm2). The plan's estimate of
-about 31,000 cells takes about 0.45 mm2, or 14.5 um2 per cell. For c mm2 of
-cells the core area is ``(1.978 + c) / 0.52`` and the core width is
-``W = sqrt(5 * (1.978 + c) / 0.52)`` mm. With c = 0.45 the core is 4.670 mm2,
-4,832 um wide and 966 um high. The die adds the flow's core margin on every
-side. The cell area from trial synthesis replaces the estimate.
+utilization counting standard cells and macros over the core. Trial
+synthesis with ``LANES = 2`` gives 34,424 cells with 524,831 um2 of cell
+area. The flow removes the 2,156 buffers that ABC inserts and buffers again
+after placement, so the outline counts the other 32,268 cells with
+507,212 um2. For c mm2 of cells the core area is ``(1.978 + c) / 0.52`` and
+the core width is ``W = sqrt(5 * (1.978 + c) / 0.52)`` mm. The sizes derive
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Item
+     - Derivation
+     - Value
+   * - macros
+     - 12 x 784.48 x 191.34 + 2 x 402.61 x 219.77
+     - 1,978,191 um2
+   * - cells
+     - ``LANES = 2``, without the ABC buffers
+     - 507,212 um2
+   * - core area
+     - (macros + cells) / 0.52
+     - 4,779,623 um2
+   * - core width
+     - sqrt(5 x core area) = 4,888.6 um, to whole 0.48 um sites
+     - 4,888.8 um
+   * - core height
+     - core width / 5 = 977.8 um, up to 259 rows of 3.78 um
+     - 979.0 um
+   * - aspect
+     - 4,888.8 / 979.0
+     - 4.994 : 1
+   * - utilization
+     - 2,485,403 / (4,888.8 x 979.0)
+     - 51.9%
+   * - die width
+     - core width plus at least 9.6 um on each side, rounded up to 28.8 um
+       so that the strap pitch W / 60 falls on the track grid
+     - 4,924.8 um
+   * - die height
+     - core height plus three rows (11.34 um) above and below
+     - 1,001.7 um
 
 Macro rows and fit
 ==================
@@ -715,30 +831,37 @@ in the other half. In each half three wide macros stand along the north edge
 north). The two trace macros of a lane stand nearest the center, because the
 input arrives there, and the four tap macros stand beyond them.
 
-A row of six wide macros needs 4,706.9 um. With 6 um at each end, 8 um between
-neighbors and a 40 um center gap, it needs 4,790.9 um. The rows fit while
-``W >= 4,791`` um, that is, while synthesis gives at least 0.409 mm2 of
-cells, about 28,200 cells. The margin at the estimate is 41 um of width, or
-0.04 mm2 of cells, about 9%. Below that the rows close up to 2 um gaps and a
-20 um center gap (4,746.9 um), which holds down to 0.365 mm2, about 25,200
-cells. Below that five wide macros stand in each row, and the last two stand
-back to back on the band's center line, with the clearances of the next
-section checked again. The choice of ``LANES`` is checked against this
-condition.
+A row of six wide macros is 4,706.9 um long. The macro placement keeps 1 um
+at each end and a 40 um center gap for the port pins, and spreads the rest
+evenly, so the four gaps between neighbors in a row are
+``(4,888.8 - 4,706.9 - 40 - 2) / 4 = 35.0`` um each, to within a site.
+
+At the least spacing of 6 um at each end, 8 um between neighbors and the
+40 um center gap, a row needs 4,790.9 um. The rows therefore fit while
+``W >= 4,791`` um, that is, while synthesis gives at least 0.409 mm2 of cells.
+With ``LANES = 2`` the core is 4,888.8 um wide, 98 um above the condition,
+and its 0.507 mm2 of cells lie 0.098 mm2 (24%) above the 0.409 mm2 that it
+needs. Below that the rows close up to 2 um gaps and a 20 um center gap
+(4,746.9 um), which holds down to 0.365 mm2. ``LANES = 1``, at 0.383 mm2 with
+its ABC buffers counted, would give a core 4,765 um wide, which fits only the
+closed-up rows. Below 0.365 mm2 five wide macros stand in each row, and the
+last two stand back to back on the band's center line, with the clearances of
+the next section checked again.
 
 Middle band and histogram clearance
 ===================================
 
-The band between the rows is ``966 - 2 x 191.34 = 583`` um high and holds the
-logic, with each lane's datapath in the middle of its half. The histogram
+The band between the rows is ``979.0 - 2 x 191.34 = 596.3`` um high and holds
+the logic, with each lane's datapath in the middle of its half. The histogram
 macro of each channel position sits just beside the center line, position 0
-on the west and position 1 on the east, centered in the band's height. The
-clear space above and below it is ``(583 - 219.77) / 2 = 182`` um, and must
-be at least 150 um. The clock, enable and address pins of each north trace
-macro lie at 376 to 409 um along its 784 um edge, right above the outer half
-of a histogram macro, and about 170 pins there need some 70 um of channel plus
-room for their capture flops and collars. At the fit limit of the rows the
-clearance is still 178 um, and with closed-up rows 173 um.
+on the west and position 1 on the east, 40 um apart and centered in the
+band's height. The clear space above and below each is
+``(596.3 - 219.77) / 2 = 188.3`` um, and must be at least 150 um. The clock,
+enable and address pins of each north trace macro lie at 376 to 409 um along
+its 784 um edge, right above the outer half of a histogram macro, and about
+170 pins there need some 70 um of channel plus room for their capture flops
+and collars. At the fit limit of the rows the clearance would be 178 um, and
+with closed-up rows 173 um.
 
 Pins
 ====
@@ -752,10 +875,13 @@ pin lies on the east edge.
 Regions
 =======
 
-Placement regions keep each lane's cells in its half. The shared trace-end
-units, the clock root and the root gates sit in the center. The ring node and
-the register file sit at the west end. Soft blockages keep logic out of
-channels too narrow to route, such as the gaps between macros.
+The shared trace-end units, the clock root and the root gates sit in the
+center, and the ring node and the register file sit at the west end. The
+lanes have no placement regions, because the global placer counts the area
+under every macro and blockage against a region's free area, and with the
+macros covering 41% of the core a lane region gets a negative target density
+and diverges. Soft blockages keep logic out of channels too narrow to route,
+such as the gaps between macros.
 
 Clocking
 ========
@@ -804,9 +930,11 @@ The block draws nothing on TopMetal2, which belongs to the chip.
 The chip's TopMetal2 rails cross the block along its length, VDD at one
 quarter of the height from the north edge and VSS at one quarter from the
 south edge. Each rail drops six taps at ``x = (2i+1) W / 12``, i = 0 to 5,
-which is 403, 1,208, 2,013, 2,819, 3,624 and 4,429 um for W = 4,832 um. A
-TopMetal1 strap of each net lies under every tap of its rail, and sign-off
-feeds each net at those six points.
+where W is the die width of 4,924.8 um. The taps therefore lie at 410.4,
+1,231.2, 2,052.0, 2,872.8, 3,693.6 and 4,514.4 um from the west edge of the
+die. The TopMetal1 straps stand in VDD and VSS pairs at a pitch of W / 60
+(82.08 um), so that a pair is centered on every tap, and sign-off feeds each
+net at those six points.
 
 The static IR limit is 2% per rail at 1.25 times full-load power. The
 workload run is full load, so the limit at its power is 2% / 1.25 = 1.6%,
@@ -829,9 +957,11 @@ RTL, because the chains exist only after the flow stitches them.
 Correction lanes
 ----------------
 
-``LANES`` is 1 or 2. Trial synthesis counts both values, and the value
-nearest 31,000 cells is kept, provided the rows of section `Macro rows and
-fit`_ still fit. The effects of the choice are listed below.
+``LANES`` is 1 or 2. Trial synthesis counted both values, and the figures
+are given below with the effects of the choice. ``LANES = 2`` is kept,
+because its count is nearest 31,000 and its cells fit the rows of section
+`Macro rows and fit`_. The plan's estimate of about 31,000 cells therefore
+becomes about 34,000.
 
 .. list-table::
    :header-rows: 1
@@ -840,6 +970,15 @@ fit`_ still fit. The effects of the choice are listed below.
    * - Item
      - ``LANES = 2``
      - ``LANES = 1``
+   * - cells in trial synthesis
+     - 34,424
+     - 24,055
+   * - cells without the ABC buffers
+     - 32,268
+     - 22,498
+   * - cell area in trial synthesis
+     - 524,831 um2
+     - 383,194 um2
    * - channels read per cycle
      - 2 (one per lane)
      - 1
@@ -852,70 +991,155 @@ fit`_ still fit. The effects of the choice are listed below.
    * - output
      - a beat every cycle
      - a beat every second cycle
-   * - first to last output beat, 8,192 channels
+   * - latency, measured
+     - 306 cycles (workload run)
+     - 307 cycles (one_lane run)
+   * - first to last output beat, 8,192 channels, measured
      - 4,096 cycles
      - 8,191 cycles
+   * - least gap from one 8,192-channel trace to the next
+     - 560 cycles
+     - 4,394 cycles
    * - trace period, back-to-back 8,192 channels
-     - 4,656 cycles
+     - 4,655 cycles
      - 8,489 cycles
 
 With one lane the readback takes two cycles per beat, so the input of a new
 trace could overtake it in the trace buffer. A new trace is therefore
-accepted only when, in addition to rules a to c, the readback of the previous
-trace has read at least ``min(B_new, B_prev)`` channels, that is, once it has
-passed the middle of a trace of equal length, and the collision rule holds as
-``t - L >= 2 B_prev - B_new + 1``. The trace rate then falls to 55% of the
-two-lane rate. The single lane reads all twelve wide macros from the center
-of the strip, so its macro paths are about twice as long, and with fewer
-cells the rows may not fit. ``out_cycles`` then misses its limit of 4,096, so
-that choice also goes back to the limits.
+accepted only when, in addition to rules a to d, the previous readback has
+run for at least ``min(B_new, B_prev)`` cycles, that is, once it has passed
+the middle of a trace of equal length. The check is made 3 cycles late, to
+the safe side. Rule d then reads ``t - L >= 2 B_prev - B_new + 13``. The
+trace rate falls to 55% of the two-lane rate. The single lane reads all
+twelve wide macros from the center of the strip, so its macro paths are
+about twice as long, and its cells fit only the closed-up rows.
+``out_cycles`` misses its limit of 4,096, so that choice would also go back
+to the limits.
 
 ------------
 Verification
 ------------
 
 The self-checking testbench compares every corrected channel with the
-reference model and prints the figures below. The limits bind them.
+reference model and prints the figures below, which the limits bind. The
+measured column is from the workload run on the RTL with ``LANES = 2``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 54 13 13
 
    * - Figure
      - Meaning
+     - Limit
+     - Measured
    * - ``latency_cycles``
      - largest count from a trace's last input beat to its first output beat
-       at the ports, over the run (at most 540)
+       at the ports, over the run
+     - at most 540
+     - 306
    * - ``out_cycles``
      - largest count of cycles from the first to the last output beat of an
-       8,192-channel trace, inclusive (at most 4,096)
+       8,192-channel trace, inclusive
+     - at most 4,096
+     - 4,096
    * - ``full_traces``
      - 8,192-channel traces checked against the model in the workload run
-       (at least 3)
+     - at least 3
+     - 5
 
-The gating checks are assertions bound into the design, listed below. Each
-is disabled while its domain's synchronized reset is low, and a property that
-looks at the previous cycle is not checked in the first cycle after
-release.
+The runs are selected by plusargs, as listed below. The sign-off bench runs
+the first nine. The last two need ``LANES = 1``, which the sign-off bench
+cannot set, and run with ``make bench-one-lane``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 32 68
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - back-to-back 8,192-channel traces at the 560-cycle gap with every
+       macro cycling, the figures above, activity for full-load power
+   * - ``+test=idle``
+     - no traces, ring clock running, a ring read, activity for idle power
+   * - ``+test=quarter``
+     - one 8,192-channel trace in four slots, activity for quarter-load power
+   * - ``+test=gap_sweep +seed=1``
+     - gaps of 560 to 567 cycles with random bubbles
+   * - ``+test=ring_traffic +seed=2``
+     - ring writes and ring resets during traffic, a ring reset in each byte
+       of a frame and in each cycle of a configuration transfer, hop handling
+   * - ``+test=resets +seed=3``
+     - main reset mid-trace and mid-readback, start-of-trace on the release
+       edge, in the window and after it, resets alone and together from a
+       random state and in each cycle of a configuration transfer
+   * - ``+test=taps +seed=4``
+     - tap initialization with short and full traces, INIT during a readback,
+       a shorter trace after a long one
+   * - ``+test=bist +seed=5``
+     - memory test from idle, during traffic and with a stalled trace
+   * - ``+test=errors +seed=6``
+     - overrun, short trace, extra beats, beats without start-of-trace while
+       idle, zero reference, no fiber, zero power
+   * - ``+test=one_lane +seed=7``
+     - ``LANES = 1`` traffic at the overtaking and collision limits, one-lane
+       output pattern
+   * - ``+test=taps +seed=8``
+     - the taps run with ``LANES = 1``
+
+The gating checks are SystemVerilog assertions in checker modules bound into
+the design, listed below. They run in the project's own bench target
+(``make bench``, and ``make bench-one-lane``), and not in the sign-off bench,
+because the sign-off bench counts a bind as reaching inside the design. Every
+assertion is off until the main reset has been applied and released, from
+the second ``clk`` cycle after ``rst_n`` rises, and each check that looks one
+cycle back also waits for one armed cycle of history. The block counts as
+idle when, at the ports, ``dmd_valid`` has been low for 1,200 cycles and
+``frm_valid`` for 64, no main reset, ring reset or ``bist_en`` has been seen
+for 1,200 cycles, and the stimulus has left no trace open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
 
    * - Assertion
+     - Bound to (checker)
      - Property
-   * - ``a_no_enable_idle``
-     - while the block is idle, every macro enable is low
-   * - ``a_one_enable_per_word``
-     - within one trace, each trace word is written once and read once, each
-       tap word is read at most once and written once, and no macro port is
-       enabled without an access
-   * - ``a_hist_port_bucket``
-     - ports A and B of a histogram macro never address one bucket in one
+   * - ``a_write_count``
+     - ``cmc`` (``cmc_top_checks``)
+     - each time the block falls idle, the functional writes to the
+       single-port macros since the last idle equal the count that the
+       reference model expects, one per trace word and per tap word
+   * - ``a_read_count``
+     - ``cmc`` (``cmc_top_checks``)
+     - the same for reads, one per trace word and per tap word below the mark
+   * - ``a_idle``
+     - ``cmc_sram_1p`` (``cmc_sram_1p_checks``), ``cmc_sram_2p``
+       (``cmc_sram_2p_checks``)
+     - no functional or BIST enable while the block is idle
+   * - ``a_write_order``
+     - ``cmc_sram_1p``
+     - a functional write goes to row 0 or to the row after the previous
+       write
+   * - ``a_read_order``
+     - ``cmc_sram_1p``
+     - a functional read goes to row 0 or to the row after the previous read
+   * - ``a_read_once``
+     - ``cmc_sram_1p``
+     - a functional read takes a row written since that row's previous read
+   * - ``a_bist_switch``
+     - ``cmc_sram_1p``, ``cmc_sram_2p``
+     - no functional or BIST enable at the macro clock edge where its
+       ``BIST_EN`` is seen changed, nor at the edge before
+   * - ``a_bucket_clash``
+     - ``cmc_sram_2p``
+     - with ``BIST_EN`` low, ports A and B never address one bucket in one
        cycle while both are enabled
-   * - ``a_bist_en_rule``
-     - every macro enable is low in the cycle before, the cycle of and the
-       cycle after each change of the registered ``BIST_EN``
-   * - ``a_root_gates_idle``
-     - every root gate enable is low while the block is idle, and a region's
-       gate is open in the cycle before a beat or pulse reaches it
+   * - ``a_closed``
+     - ``cmc_clock_gate`` (``cmc_clock_gate_checks``)
+     - with ``scan_en`` low, every root gate enable is low while the block is
+       idle
+
+The access counts need the wrapper level, so they are not checked on a
+netlist that has lost it.
+
