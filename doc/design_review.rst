@@ -250,9 +250,10 @@ The table below gives them in the same form.
        returns it to 0 while the main side keeps 1, and the first transfer
        after the reset acts as INIT, so the next trace starts from the
        initial taps. STATUS_CLEAR behaves the same way.
-     - None in the RTL. The specification states the behaviour, and a
-       controller that writes each command twice keeps both toggles at 0.
-     - not covered, no run writes CTRL before a ring reset
+     - The ring side marks the first transfer after a ring reset as fresh,
+       and the main side only records the toggles of a fresh transfer.
+     - ``test=ring_traffic``, a ring reset after one INIT and one
+       STATUS_CLEAR write
    * - 8
      - After a main reset the main side reloads the status transfer register
        at once. A 4-cycle reset ends before a ring-side capture that the

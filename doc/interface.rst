@@ -352,8 +352,8 @@ continuously. The registers are listed below.
      - WO, reads 0
      - 0
      - bit 0 INIT initializes the taps, bit 1 STATUS_CLEAR clears the sticky
-       STATUS bits and REFUSED. A ring reset can act as either command, as
-       section 5.3 of the specification (Crossings) describes.
+       STATUS bits and REFUSED. A reset of either domain issues neither
+       command.
    * - 0x02
      - CHANNELS
      - RW
@@ -541,9 +541,8 @@ are not visible at the ports apart from the values checked by the model.
        wait, and traces accepted meanwhile use it. The frame passing the node
        is cut, and a write whose byte 3 had not arrived is not made.
    * - ring reset after an odd number of INIT or STATUS_CLEAR writes
-     - The first transfer after the reset acts as that command, because the
-       ring side's toggle returns to 0 while the main side keeps its last
-       value.
+     - No command follows. The first transfer after a ring reset is marked
+       fresh, and the main side only records its toggles.
    * - ring reset during a configuration transfer
      - The main side captures either the complete old set or the next
        complete set, never a mixture, because the transfer register has no
@@ -635,9 +634,7 @@ in STATUS and BIST_MAP.
 The ring node has no address strap. A frame reaches the node whose position
 equals its hop, counted from 0 at the first node after the ring controller.
 After a ring reset the controller must leave ``ring_in_valid`` low for at
-least one cycle before the node forwards again. A controller that wants a
-ring reset to issue no command writes each CTRL command twice, in separate
-transfers at least 8 ``ring_clk`` cycles apart.
+least one cycle before the node forwards again.
 
 The supply pins are TopMetal1 straps running the full height of the block.
 The chip's TopMetal2 rails and taps are placed as section 11 of the

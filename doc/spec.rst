@@ -436,14 +436,11 @@ main reset the first capture only records the toggles, so a main reset never
 issues a command.
 
 Both toggles return to 0 with the other ring registers, while the main side
-keeps its last seen values through a ring reset. After a ring reset the ring
-side waits 8 ``ring_clk`` cycles before its first load. A toggle that was 1 at
-the reset then reads as a change, and that capture acts as INIT,
-STATUS_CLEAR or both. This happens for a bit when an odd number of writes of
-it were made since the previous ring reset or power-up. Both commands can be
-repeated without harm, so a controller that writes each command twice, in
-separate transfers, keeps both toggles at 0, and a ring reset then issues no
-command.
+keeps its last seen values through a ring reset. The ring side therefore
+marks the first transfer after a ring reset as fresh, and the main side only
+records the toggles of a fresh transfer, so a ring reset never issues a
+command. After a ring reset the ring side waits 8 ``ring_clk`` cycles before
+its first load.
 
 Status crosses back the same way from a main-side transfer register without
 reset. The set is STATUS, REFUSED, TRACES, LAST_REF, LAST_MED and BIST_MAP.
@@ -594,7 +591,7 @@ toggles, and leaves the transfer register untouched. The main set keeps its
 last captured values until the defaults are transferred after the ring
 side's 8-cycle wait, so traces in flight, and traces accepted meanwhile,
 never see a mixture of old and default values. The first capture after the
-wait can act as INIT and STATUS_CLEAR, as section `Crossings`_ describes.
+wait is marked fresh and issues no command.
 
 The ring node stops forwarding at once. Its synchronizer releases on the
 second ``ring_clk`` edge after ``ring_rst_n`` rises, and the node then

@@ -28,6 +28,8 @@ module cmc_cdc (
   logic       cfg_ack_sync;
   logic [3:0] cfg_wait;
   logic       cfg_load;
+  logic       cfg_fresh;
+  logic       cfg_fresh_transfer;
 
   cmc_sync u_sync_cfg_ack (
     .clk   (ring_clk),
@@ -40,21 +42,28 @@ module cmc_cdc (
   // side had already started still sees the old transfer register.
   assign cfg_load = (cfg_wait == 4'd8) & (cfg_req == cfg_ack_sync);
 
+  // A ring reset returns the command toggles to 0. The first transfer after
+  // it is marked fresh, so the main side records the toggles without acting.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      cfg_wait <= 4'd0;
-      cfg_req  <= 1'b0;
+      cfg_wait  <= 4'd0;
+      cfg_req   <= 1'b0;
+      cfg_fresh <= 1'b1;
     end else begin
       if (cfg_wait != 4'd8)
         cfg_wait <= cfg_wait + 4'd1;
       if (cfg_load)
         cfg_req <= ~cfg_req;
+      if (cfg_load)
+        cfg_fresh <= 1'b0;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (cfg_load)
-      cfg_transfer <= ring_cfg;
+    if (cfg_load) begin
+      cfg_transfer       <= ring_cfg;
+      cfg_fresh_transfer <= cfg_fresh;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -89,7 +98,7 @@ module cmc_cdc (
       main_cfg <= cfg_transfer.settings;
   end
 
-  // Commands are toggles. The first capture after reset only records them.
+  // Commands are toggles. The first capture after either reset only records them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_first    <= 1'b0;
@@ -100,8 +109,8 @@ module cmc_cdc (
       clear_request <= 1'b0;
     end else begin
       capture       <= cfg_take;
-      init_request  <= cfg_take & seen_first & (cfg_transfer.init_toggle != init_seen);
-      clear_request <= cfg_take & seen_first & (cfg_transfer.clear_toggle != clear_seen);
+      init_request  <= cfg_take & seen_first & ~cfg_fresh_transfer & (cfg_transfer.init_toggle != init_seen);
+      clear_request <= cfg_take & seen_first & ~cfg_fresh_transfer & (cfg_transfer.clear_toggle != clear_seen);
       if (cfg_take) begin
         seen_first <= 1'b1;
         init_seen  <= cfg_transfer.init_toggle;
