@@ -21,6 +21,10 @@ module cmc_tb #(
   localparam int    EXPECT_REFUSE   = 0;
   localparam int    EXPECT_ACCEPT   = 1;
   localparam int    EXPECT_IGNORE   = 2;
+  localparam int    RESET_CYCLES    = 20;
+  localparam int    LANE_FREE       = 13;
+  localparam int    BIST_GROUP_WIDE = 5120;
+  localparam int    BIST_ELEMENT    = 512;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -210,6 +214,32 @@ module cmc_tb #(
   bit          scoreboard_on = 1'b1;
   bit          overdue;
   trace_record head;
+  bit          frm_loaded = 1'b0;
+  logic [15:0] frm_held0;
+  logic [15:0] frm_held1;
+  bit          reset_seen = 1'b0;
+
+  // The data outputs load only with a valid beat. A main reset drops
+  // frm_valid at once, so a beat that it cuts leaves its data behind.
+  always @(posedge clk) begin
+    if (frm_valid === 1'b1 || (rst_n !== 1'b1 && frm_loaded)) begin
+      frm_loaded = 1'b1;
+      frm_held0  = frm_phase0;
+      frm_held1  = frm_phase1;
+    end else if (frm_loaded && (frm_phase0 !== frm_held0 || frm_phase1 !== frm_held1)) begin
+      fail($sformatf("frm_phase changed to %04h %04h without frm_valid", frm_phase0, frm_phase1));
+      frm_held0 = frm_phase0;
+      frm_held1 = frm_phase1;
+    end
+  end
+
+  // No run has a faulty macro, so bist_fail never rises once reset has acted
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen = 1'b1;
+    else if (reset_seen && bist_fail !== 1'b0)
+      fail("bist_fail high on fault-free macros");
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -320,6 +350,8 @@ module cmc_tb #(
   logic [7:0]  out_frame[4];
   logic [7:0]  last_out_frame[4];
   int          out_frames = 0;
+  bit          out_data_known = 1'b0;
+  logic [7:0]  out_data_held;
 
   function automatic bit is_status_address(int address);
     return address >= ADDR_STATUS && address <= ADDR_BIST_MAP;
@@ -355,6 +387,17 @@ module cmc_tb #(
       else if (out_valid_expected && !out_data_free && ring_out_data !== out_data_expected)
         fail($sformatf("ring_out_data %02h, expected %02h", ring_out_data, out_data_expected));
     end
+    // ring_out_data holds its last forwarded byte while ring_out_valid is low
+    if (!ring_rst_n) begin
+      out_data_known = 1'b0;
+    end else if (ring_out_valid === 1'b1) begin
+      out_data_known = 1'b1;
+      out_data_held  = ring_out_data;
+    end else if (out_data_known && ring_out_data !== out_data_held) begin
+      fail($sformatf("ring_out_data changed to %02h while ring_out_valid is low", ring_out_data));
+      out_data_held = ring_out_data;
+    end
+
     if (ring_rst_n && ring_out_valid === 1'b1) begin
       out_frame[out_position] = ring_out_data;
       out_position++;
@@ -539,18 +582,41 @@ module cmc_tb #(
       tick();
   endtask
 
-  // Channel data: a common phase on every channel, noise, a few rails
+  // A level of 0 to 2^15 - 1 counts on a random power-of-two scale, either sign
+  function automatic int random_level();
+    int level;
+    level = int'(random_word() % (32'd1 << random_range(0, 15)));
+    return random_range(0, 1) ? level : -level;
+  endfunction
+
+  // Channel data: a common phase on every channel, noise, a few rails.
+  // Style 3 sets the reference and fiber levels and spreads at random scales.
   function automatic void make_data(trace_record record, input int channels, input int style);
     int common;
     int laser;
+    int ref_level;
+    int ref_spread;
+    int fiber_level;
+    int fiber_spread;
     record.x = new[channels];
     common = random_range(-12000, 12000);
     laser  = random_range(-20000, 20000);
+    if (style == 3) begin
+      ref_level    = random_level();
+      ref_spread   = (1 << random_range(0, 8)) - 1;
+      fiber_level  = random_level();
+      fiber_spread = (1 << random_range(0, 11)) - 1;
+    end
     for (int channel = 0; channel < channels; channel++) begin
       int value;
       case (style)
         1:       value = random_range(-32768, 32767);
         2:       value = 0;
+        3: begin
+          value = fiber_level + random_range(-fiber_spread, fiber_spread);
+          if (is_reference(record.settings, channel))
+            value = ref_level + random_range(-ref_spread, ref_spread);
+        end
         default: begin
           value = common + random_range(-3000, 3000);
           if (channel < 16)
@@ -651,6 +717,14 @@ module cmc_tb #(
         gap = LATENCY_LIMIT + shortest + GAP_MARGIN;
     end
     return gap;
+  endfunction
+
+  // Rule d: t - L >= n_prev - B_new + 13, with n_prev the previous lane
+  // channel count (beats rounded up to even, or twice the beats with one lane)
+  function automatic int collision_gap(int previous_beats, int new_beats);
+    int lane_channels;
+    lane_channels = (LANES == 2) ? previous_beats + (previous_beats % 2) : 2 * previous_beats;
+    return lane_channels - new_beats + LANE_FREE;
   endfunction
 
   task automatic send_after_gap(input int gap, input int expect_mode, input int style,
@@ -812,6 +886,26 @@ module cmc_tb #(
     check_register(ADDR_REF_START, 16'h0000, 16'hFFFF, "REF_START after a ring reset in a frame");
   endtask
 
+  // A write frame whose first byte arrives on a given ring_clk edge after the
+  // reset release. From the fourth edge on, with ring_in_valid low on the
+  // third, the node takes it; on the third edge it must ignore the frame.
+  task automatic ring_frame_after_reset(input int first_edge, input logic [15:0] value);
+    while (ring_busy)
+      ring_tick();
+    ring_busy = 1'b1;
+    ring_tick();
+    ring_rst_n = 1'b0;
+    repeat (4)
+      ring_tick();
+    ring_rst_n = 1'b1;
+    repeat (first_edge - 1)
+      ring_tick();
+    ring_bytes('{8'd0, {1'b1, 7'(ADDR_MU)}, value[15:8], value[7:0]});
+    repeat (8)
+      ring_tick();
+    ring_busy = 1'b0;
+  endtask
+
   task automatic run_ring_traffic();
     trace_record record;
     logic [15:0] reply;
@@ -823,6 +917,13 @@ module cmc_tb #(
     check_register(ADDR_MU, 16'h0400, 16'hFFFF, "MU after frames for other nodes");
     check_register(ADDR_ID, ID_VALUE, 16'hFFFF, "ID");
     check_register(16'h7F, 16'h0000, 16'hFFFF, "unused address");
+
+    // Frames right behind a ring reset release
+    ring_frame_after_reset(3, 16'h1357);
+    check_register(ADDR_MU, 16'h0400, 16'hFFFF, "MU after a frame on the third edge after reset");
+    ring_frame_after_reset(4, 16'h2468);
+    check_register(ADDR_MU, 16'h2468, 16'hFFFF, "MU after a frame on the fourth edge after reset");
+    ring_write(ADDR_MU, 16'h0400);
     ring_write(ADDR_ID, 16'h0000);
     check_register(ADDR_ID, ID_VALUE, 16'hFFFF, "ID after a write");
     ring_write(ADDR_CHANNELS, 16'hFFFF);
@@ -861,6 +962,30 @@ module cmc_tb #(
       #(SETTLE_NS);
       send_next(0, 0, record);
     end
+
+    // Ring resets at random points of the continuous handshakes, each
+    // followed by a trace that reads the taps of the one before. With no
+    // CTRL write since power-up, no reset may act as INIT.
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(random_range(0, 40));
+      ring_reset(4);
+      ring_write(ADDR_CHANNELS, 16'd512);
+      #(SETTLE_NS);
+      send_next(0, 0, record);
+    end
+
+    // A ring reset after one INIT and one STATUS_CLEAR write issues neither
+    // command. The trace after it reads the taps of the one before, and the
+    // overrun flagged after the clear stays set.
+    write_and_settle(ADDR_CTRL, 16'h0001);
+    send_next(0, 0, record);
+    write_and_settle(ADDR_CTRL, 16'h0002);
+    send_next(0, 0, record);
+    send_after_gap(100, EXPECT_REFUSE, 0, 0, record);
+    drain();
+    ring_reset(4);
+    write_and_settle(ADDR_CHANNELS, 16'd512);
+    send_next(0, 0, record);
     drain();
     check_status(16'h003F);
   endtask
@@ -880,7 +1005,7 @@ module cmc_tb #(
     dmd_valid = 1'b0;
     dmd_sot   = 1'b0;
     fork
-      main_reset(4);
+      main_reset(RESET_CYCLES);
       ring_reset(4);
     join
     scoreboard_on = 1'b1;
@@ -892,7 +1017,7 @@ module cmc_tb #(
 
     // Main reset mid-trace
     send_trace(EXPECT_ACCEPT, 0, 0, 100, record);
-    main_reset(4);
+    main_reset(RESET_CYCLES);
     open_trace = 1'b0;
     wait_window_end();
     send_trace(EXPECT_ACCEPT, 0, 0, -1, record);
@@ -903,7 +1028,7 @@ module cmc_tb #(
     while (active_trace == null)
       tick();
     wait_cycles(40);
-    main_reset(4);
+    main_reset(RESET_CYCLES);
     wait_window_end();
     check_status(16'h003F);
 
@@ -930,10 +1055,10 @@ module cmc_tb #(
       send_next(0, 0, record);
       wait_cycles(random_range(0, 600));
       case (i % 3)
-        0: main_reset(4);
+        0: main_reset(RESET_CYCLES);
         1: ring_reset(4);
         default: fork
-          main_reset(4);
+          main_reset(RESET_CYCLES);
           ring_reset(4);
         join
       endcase
@@ -951,17 +1076,60 @@ module cmc_tb #(
       drain();
     end
 
+    // Main reset in each of the last cycles of a readback, around the last
+    // tap write and the done pulse at RB + n + 11, with the first output beat
+    // at RB + 8 (RB + 9 with one lane). A cut readback is not counted.
+    write_and_settle(ADDR_CHANNELS, 16'd16);
+    for (int offset = 6; offset <= 14; offset++) begin
+      longint readback_start;
+      int     lane_channels;
+      send_next(0, 0, record);
+      while (active_trace == null)
+        tick();
+      readback_start = out_first_cycle - ((LANES == 2) ? 8 : 9);
+      lane_channels = (LANES == 2) ? record.beats + (record.beats % 2) : 2 * record.beats;
+      wait_until_cycle(readback_start + lane_channels + offset - 1);
+      main_reset(RESET_CYCLES);
+      wait_window_end();
+      check_status(16'h003F);
+    end
+
     // Main reset in each cycle of a configuration transfer
     for (int offset = 0; offset < 12; offset++) begin
       ring_write(ADDR_CHANNELS, 16'(100 + 2 * offset));
       wait_cycles(3 * offset);
-      main_reset(4);
+      main_reset(RESET_CYCLES);
       wait_window_end();
       #(SETTLE_NS);
       send_next(0, 0, record);
       drain();
     end
     check_status(16'h003F);
+  endtask
+
+  // A start-of-trace one cycle inside the collision rule is refused, and the
+  // next one, exactly on its boundary, is accepted
+  task automatic collision_boundary(input logic [15:0] previous_channels,
+                                    input logic [15:0] new_channels);
+    trace_record refused;
+    trace_record accepted;
+    longint      last;
+    int          gap;
+    write_and_settle(ADDR_CHANNELS, previous_channels);
+    send_next(0, 0, accepted);
+    ring_write(ADDR_CHANNELS, new_channels);
+    #(SETTLE_NS);
+    last = last_beat_cycle;
+    gap = collision_gap(last_beats, beats_of(ring_settings));
+    if (gap < GAP_MIN + GAP_MARGIN)
+      $fatal(1, "bench: collision boundary %0d inside the histogram clear", gap);
+    wait_until_cycle(last + gap - 1);
+    send_trace(EXPECT_REFUSE, 0, 0, 1, refused);
+    send_trace(EXPECT_ACCEPT, 0, 0, -1, accepted);
+    if (refused.sot_cycle != last + gap - 1 || accepted.sot_cycle != last + gap)
+      $fatal(1, "bench: boundary start-of-trace at %0d and %0d, expected %0d and %0d",
+             refused.sot_cycle - last, accepted.sot_cycle - last, gap - 1, gap);
+    drain();
   endtask
 
   task automatic run_taps();
@@ -991,6 +1159,12 @@ module cmc_tb #(
     ring_write(ADDR_CHANNELS, 16'd8192);
     drain();
 
+    // Collision rule boundary after an even and an odd previous beat count
+    collision_boundary(16'd2048, 16'd2);
+    collision_boundary(16'd2046, 16'd6);
+    collision_boundary(16'd1536, 16'd66);
+    write_and_settle(ADDR_CHANNELS, 16'd8192);
+
     // INIT during a readback
     #(SETTLE_NS);
     send_next(0, 0, record);
@@ -1005,20 +1179,52 @@ module cmc_tb #(
     check_status(16'h003F);
   endtask
 
-  task automatic run_bist_once(input bit start_test);
-    longint limit;
+  int bist_cycles = -1;
+
+  // restart: the test is started again three times inside the histogram
+  // group before it runs to the end. ring_held: the ring is in reset when
+  // BIST mode ends, so the post-reset window outlasts the histogram clear.
+  task automatic run_bist_once(input bit start_test, input bit restart = 1'b0,
+                               input bit ring_held = 1'b0);
+    longint      limit;
+    longint      started;
+    int          offset;
+    int          duration;
+    trace_record record;
     bist_en = 1'b1;
     bist_mode_expected = 1'b1;
     wait_cycles(2000);
     open_trace = 1'b0;
     if (start_test) begin
-      #(13.7);
+      if (!restart)
+        #(13.7);
       bist_start = 1'b1;
+      started = cycle;
       wait_cycles(6);
       bist_start = 1'b0;
       wait_cycles(8);
       if (bist_done !== 1'b0)
         fail("bist_done did not fall at the start of the test");
+
+      // Restart on one March step of the histogram group, then on the step
+      // before it and the one before that, so one restart falls on a write
+      // and a later one on the read of the same word. Every restart clears
+      // BIST_MAP, so it is read between restarts.
+      if (restart) begin
+        offset = 4 * BIST_GROUP_WIDE + 2 * BIST_ELEMENT;
+        for (int i = 0; i < 3; i++) begin
+          wait_until_cycle(started + offset - i);
+          bist_start = 1'b1;
+          started = cycle;
+          wait_cycles(6);
+          bist_start = 1'b0;
+          #(SETTLE_NS);
+          if (bist_done !== 1'b0)
+            fail("bist_done high during a restarted test");
+          check_register(ADDR_BIST_MAP, 16'h0000, 16'hFFFF, "BIST_MAP after a restart");
+        end
+      end
+
       limit = cycle + 200000;
       while (bist_done !== 1'b1 && cycle < limit)
         tick();
@@ -1026,16 +1232,44 @@ module cmc_tb #(
         fail("memory test did not finish");
       if (bist_fail !== 1'b0)
         fail("memory test failed on fault-free macros");
+
+      // A restarted test takes as long as one started from idle
+      duration = int'(cycle - started);
+      if (bist_cycles < 0)
+        bist_cycles = duration;
+      else if (duration < bist_cycles - 1 || duration > bist_cycles + 1)
+        fail($sformatf("memory test took %0d cycles, earlier %0d", duration, bist_cycles));
       #(SETTLE_NS);
       check_register(ADDR_BIST_MAP, 16'h0000, 16'hFFFF, "BIST_MAP");
       check_register(ADDR_STATUS, 16'h0600, 16'h0E00, "STATUS in BIST");
+    end
+
+    if (ring_held) begin
+      while (ring_busy)
+        ring_tick();
+      ring_rst_n = 1'b0;
+      wait_cycles(64);
     end
     bist_en = 1'b0;
     bist_mode_expected = 1'b0;
     model.clear_marks();
     counts_exact = 1'b0;
     wait_cycles(8);
+
+    // The histogram clear ends about 270 cycles after bist_en falls, but
+    // with no configuration capture the window goes on and refuses traces
+    if (ring_held) begin
+      wait_cycles(420);
+      send_trace(EXPECT_REFUSE, 0, 0, 1, record);
+      wait_cycles(100);
+      ring_tick();
+      ring_rst_n = 1'b1;
+      repeat (12)
+        ring_tick();
+    end
     wait_window_end();
+    if (ring_held)
+      #(SETTLE_NS);
   endtask
 
   task automatic run_bist();
@@ -1046,6 +1280,13 @@ module cmc_tb #(
     send_trace(EXPECT_ACCEPT, 0, 0, -1, record);
     drain();
     run_bist_once(1'b1);
+    send_next(0, 0, record);
+    drain();
+
+    // Leaving BIST mode with the ring in reset
+    run_bist_once(1'b0, 1'b0, 1'b1);
+    check_status(16'h003F);
+    write_and_settle(ADDR_CHANNELS, 16'd1024);
     send_next(0, 0, record);
     drain();
 
@@ -1087,7 +1328,7 @@ module cmc_tb #(
     status_sticky[STATUS_BUBBLE] = 1'b1;
     counts_exact = 1'b0;
     drain();
-    run_bist_once(1'b1);
+    run_bist_once(1'b1, 1'b1);
     check_status(16'h003F);
     send_next(0, 0, record);
     drain();
@@ -1096,7 +1337,10 @@ module cmc_tb #(
 
   task automatic run_errors();
     trace_record record;
-    longint sampled;
+    longint      sampled;
+    logic [15:0] mu_cases[5];
+    logic [15:0] delta_cases[4];
+    logic [15:0] mu;
 
     write_and_settle(ADDR_CHANNELS, 16'd512);
 
@@ -1170,6 +1414,31 @@ module cmc_tb #(
     #(SETTLE_NS);
     send_next(1, 0, record);
     send_next(1, 0, record);
+    drain();
+    check_status(16'h003F);
+
+    // Gains over reference and median levels from a few counts to full
+    // scale, with MU and DELTA from 1 to their largest values. Each setting
+    // runs two traces, so the second reads the taps that the first wrote.
+    mu_cases    = '{16'd1, 16'd3, 16'h0100, 16'h7FFF, 16'hFFFF};
+    delta_cases = '{16'd0, 16'd1, 16'h0040, 16'hFFFF};
+    for (int i = 0; i < 12; i++) begin
+      mu = (i % 6 == 5) ? 16'(random_word()) : mu_cases[i % 6];
+      ring_write(ADDR_CHANNELS, 16'(random_range(64, 600)));
+      ring_write(ADDR_REF_START, 16'(random_range(0, 30)));
+      ring_write(ADDR_REF_SHIFT, 16'(random_range(0, 5)));
+      ring_write(ADDR_FIBER_START, 16'(random_range(0, 40)));
+      ring_write(ADDR_MU, mu);
+      ring_write(ADDR_DELTA, (i % 5 == 4) ? 16'(random_word()) : delta_cases[i % 4]);
+      if (i % 3 == 2) begin
+        ring_write(ADDR_W_REF_INIT, 16'(random_range(-32768, 32767)));
+        ring_write(ADDR_W_MED_INIT, 16'(random_range(-32768, 32767)));
+        ring_write(ADDR_CTRL, 16'h0001);
+      end
+      #(SETTLE_NS);
+      send_next(3, 0, record);
+      send_next(3, 0, record);
+    end
     drain();
     check_status(16'h003F);
   endtask
