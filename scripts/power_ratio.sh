@@ -1,0 +1,83 @@
+#!/bin/sh
+# -----------------------------------------------------------------------------
+# power_ratio.sh  Idle and quarter-load power against full load
+# -----------------------------------------------------------------------------
+set -u
+
+results=build/flow/results/ihp-sg13g2/cmc/base
+odb=${1:-$results/6_final.odb}
+# The netlist must be written from the database, so that dumped names match
+netlist=${2:-$results/6_final.v}
+parasitics=${3:-$results/6_final.spef}
+work=${4:-build/checks/power}
+scripts=$(dirname "$0")
+idle_limit=15
+quarter_limit=40
+annotated_limit=95
+
+fail() { echo "FAIL power_ratio $*"; exit 1; }
+
+for tool in yosys verilator openroad python3 md5sum bc; do
+  command -v $tool > /dev/null || fail "no $tool"
+done
+for file in "$odb" "$netlist"; do
+  [ -f "$file" ] || fail "no file $file"
+done
+[ "$parasitics" = placement ] || [ -f "$parasitics" ] || fail "no parasitics $parasitics"
+mkdir -p "$work"
+
+# Bench runs on the netlist
+# Names that begin with an underscore are dumped too, since most flat cells
+# have one.
+SIM_FLAGS="--trace-saif --trace-underscore" "$scripts/netlist_sim.sh" power_activity_tb "$netlist" "$work" \
+  model/cmc_model.sv tb/cmc_tb.sv "$scripts/power_activity_tb.sv" 2> "$work/sim_build.err" \
+  || fail "simulation build failed ($work/build.log)"
+provenance=$work/activity.txt
+echo "Windows: idle 4000 clk cycles from 1000 after the main reset ends, quarter four trace slots from the first start-of-trace, workload three slots from the second" > "$provenance"
+printf '%-16s %-16s %-26s %s\n' run "clk cycles" "window (ns)" "netlist and simulator" >> "$provenance"
+for run in idle quarter workload; do
+  for edge in start end; do
+    log=$work/$run.$edge.log
+    timeout 900 "$work/obj/Vpower_activity_tb" +test=$run +period_ns=8.333 +saif="$work/$run.$edge.saif" +edge=$edge \
+      > "$log" 2>&1 || fail "$run run to the window $edge did not finish ($log)"
+    grep -q "^WINDOW $run $edge cycle [0-9]* at [0-9.]* ns$" "$log" || fail "$run run did not reach the window $edge ($log)"
+  done
+  python3 "$scripts/saif_window.py" power_activity_tb "$work/$run.start.saif" "$work/$run.end.saif" "$work/$run.saif" \
+    > "$work/$run.window.log" 2>&1 || fail "no window activity for $run ($work/$run.window.log)"
+  set -- $(grep '^WINDOW' "$work/$run.start.log") $(grep '^WINDOW' "$work/$run.end.log")
+  printf '%-16s %-16s %-26s %s\n' "+test=$run" "$5 to ${13}" "$7 to ${15}" \
+    "$netlist ($(md5sum < "$netlist" | cut -c1-12)), $(verilator --version | cut -d' ' -f1-2)" >> "$provenance"
+done
+
+# Power of each run
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+CHECK_ODB=$odb CHECK_PARASITICS=$parasitics CHECK_ACTIVITY=$work CHECK_SDC=constraints/cmc.sdc \
+CHECK_LIBS="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib" \
+  timeout 1800 openroad -exit -no_init -threads 4 "$scripts/power_ratio.tcl" > "$work/power.log" 2>&1 \
+  || fail "power analysis did not run ($work/power.log)"
+
+# Standard cells alone: total less macros and pads
+for run in idle quarter workload; do
+  report=$work/$run.power.rpt
+  cells=$(awk '$1 == "Total" { total = $5 } $1 == "Macro" { macro = $5 } $1 == "Pad" { pad = $5 }
+    END { if (total == "" || macro == "" || pad == "") exit 1; printf "%.4f", (total - macro - pad) * 1000 }' "$report") \
+    || fail "no power groups in $report"
+  annotated=$(awk '$1 == "saif" { read = $2 } $1 == "unannotated" { missing = $2 }
+    END { if (read == "") exit 1; printf "%.1f", 100 * read / (read + missing) }' "$work/$run.annotation.rpt") \
+    || fail "no annotation count in $work/$run.annotation.rpt"
+  eval "${run}_mw=$cells ${run}_annotated=$annotated"
+done
+
+[ "$(echo "$workload_mw > 0" | bc)" -eq 1 ] || fail "no full-load power ($workload_mw mW)"
+idle_pct=$(echo "scale=1; 100 * $idle_mw / $workload_mw" | bc)
+quarter_pct=$(echo "scale=1; 100 * $quarter_mw / $workload_mw" | bc)
+figure="standard cells idle $idle_mw mW ($idle_pct%), quarter $quarter_mw mW ($quarter_pct%), full $workload_mw mW; limits $idle_limit% and $quarter_limit%; pins annotated $idle_annotated/$quarter_annotated/$workload_annotated%; parasitics $parasitics; activity $provenance"
+for share in $idle_annotated $quarter_annotated $workload_annotated; do
+  [ "$(echo "$share < $annotated_limit" | bc)" -eq 0 ] || fail "activity of $share% of pins only, $annotated_limit% needed; $figure"
+done
+if [ "$(echo "$idle_pct > $idle_limit || $quarter_pct > $quarter_limit" | bc)" -eq 1 ]; then
+  fail "$figure"
+fi
+echo "PASS power_ratio $figure"
