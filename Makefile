@@ -10,12 +10,15 @@ RESULTS     := $(FLOW_BUILD)/results/ihp-sg13g2/cmc/base
 ORFS         = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
                WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci ci-flow synth synth-lanes1 floorplan place global-place \
-        check-flow check-floorplan check-floorplan-cases early clean-flow
+.PHONY: all ci test ci-flow synth synth-lanes1 floorplan place global-place \
+        cts grt route gds views views-gds views-lef views-lib views-netlist \
+        views-spef views-sdc check-flow check-floorplan check-floorplan-cases \
+        early clean-flow
 
 all: place
 
 -include tb/bench.mk
+-include scripts/checks.mk
 
 # =============================================================================
 # Flow
@@ -39,6 +42,90 @@ place:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# =============================================================================
+# Stages after placement
+# =============================================================================
+
+# Each stage writes its own database and reruns when the stage before it or
+# one of its own scripts is newer.
+CTS_ODB   = $(RESULTS)/4_cts.odb
+GRT_ODB   = $(RESULTS)/5_1_grt.odb
+ROUTE_ODB = $(RESULTS)/5_route.odb
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_GDS = $(RESULTS)/6_final.gds
+
+FLOOR_ODB = $(RESULTS)/2_floorplan.odb
+PLACE_ODB = $(RESULTS)/3_place.odb
+
+$(FLOOR_ODB): $(RESULTS)/1_synth.odb flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl \
+              flow/make_tracks.tcl flow/scan_replace.tcl
+	$(ORFS) do-floorplan
+
+$(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/global_connect.tcl flow/place_repair.tcl
+	$(ORFS) do-place
+
+$(CTS_ODB): $(PLACE_ODB) flow/post_cts.tcl constraints/cmc.sdc
+	$(ORFS) do-cts
+
+$(GRT_ODB): $(CTS_ODB) flow/fastroute.tcl
+	$(ORFS) do-5_1_grt
+
+$(ROUTE_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(ROUTE_ODB)
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
+
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+gds: $(FINAL_ODB) $(FINAL_GDS)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEWS      = $(PROJECT_DIR)/build/views
+VIEW_RUN   = VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS) VIEW_SDC=$(PROJECT_DIR)/constraints/cmc.sdc \
+             VIEW_SPEF=$(VIEWS)/cmc.spef DESIGN_NAME=cmc \
+             PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+             SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+             RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift bist
+PDK_ROOT    ?= /opt/pdk
+
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc
+
+views-gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $(VIEWS)/cmc.gds
+
+views-lef: $(FINAL_ODB) flow/views.tcl
+	$(VIEW_RUN) VIEW=lef $(OPENROAD) flow/views.tcl
+
+views-netlist: $(FINAL_ODB)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.v $(VIEWS)/cmc.v
+
+views-spef: $(FINAL_ODB) flow/views.tcl
+	$(VIEW_RUN) VIEW=spef $(OPENROAD) flow/views.tcl
+
+# One session for each corner
+views-lib: views-spef
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_RUN) VIEW=lib VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# One session for each mode
+views-sdc: views-spef
+	for mode in $(VIEW_MODES); do \
+	  $(VIEW_RUN) VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; \
+	done
 
 # =============================================================================
 # Checks
@@ -79,4 +166,22 @@ ci-flow:
 	$(MAKE) check-floorplan-cases
 	$(MAKE) early
 
-ci: ci-flow
+# Sign-off checks that need only the sources
+test:
+	signoff run signoff/cmc.toml --only lock,design,bench,mutants,coverage --out build/signoff_test
+
+# The sign-off checks run beside the flow; the bench with its bound gating
+# assertions runs after it. The last line counts the steps that passed.
+ci:
+	mkdir -p build
+	@$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test_pid=$$!; \
+	passed=0; failed=0; \
+	for step in ci-flow bench; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	if wait $$test_pid; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: test failed"; fi; \
+	cat build/ci_test.log; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

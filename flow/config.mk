@@ -33,9 +33,8 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
 # Setup is closed at the slow corner and hold at the fast one. Synthesis maps
 # against the slow corner.
-export CORNERS           = slow fast
-export LIB_FILES         = $(SLOW_LIB_FILES)
-export HOLD_SLACK_MARGIN = 0.03
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
 
 # The platform bars the scan clock gate, which Yosys maps every enable onto.
 override DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -82,9 +81,6 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 10 10
-# Lane regions (regions.tcl) stay off: with them the global placer stalled
-# at an overflow of 5.4 and 12.6 in the two groups.
-# export POST_TAPCELL_TCL  = $(FLOW_DIR)/regions.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export IO_PLACER_H         = Metal3
 export IO_PLACER_V         = Metal2 Metal4
@@ -93,17 +89,38 @@ export IO_PLACER_V         = Metal2 Metal4
 # Placement
 # =============================================================================
 
+# No lane placement regions. The global placer counts the area under every
+# macro and blockage against each region's free area, and with the macros
+# covering 41% of the core any lane region gets a negative target density
+# and diverges (GPL-0305).
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 # =============================================================================
 # Clock tree
 # =============================================================================
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# CTS_ARGS replaces the separate settings, so the fanout limit of 8 is
+# repeated here as the sink cluster size. The tree keeps default wires,
+# since repair after a tree with non-default rules stopped on ODB-0445.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
+                                -distance_between_buffers 100 -balance_levels \
+                                -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill only, since the decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL   = 0

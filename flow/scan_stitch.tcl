@@ -75,6 +75,32 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [snake $ring_flops]
 
+# Chain ends
+# A synchronizer's first stage must not drive a scan_out pin, which would
+# carry its possibly metastable output straight out of the block. Where a
+# chain ends on one, its last other flop moves to the end.
+proc first_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net ne "NULL" && [regexp {\.meta(\[\d+\])?$} [string map {\\ {}} [$net getName]]]}]
+}
+
+set ordered {}
+foreach chain $chains {
+  if {[first_stage [lindex $chain end]]} {
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+      if {![first_stage [lindex $chain $last]]} break
+    }
+    if {$last < 0} {
+      utl::error FLW 932 "a scan chain holds only synchronizer first stages"
+    }
+    set tail  [lindex $chain $last]
+    set chain [concat [lreplace $chain $last $last] [list $tail]]
+    utl::info FLW 933 "scan chain [llength $ordered] ends on [$tail getName], not on a synchronizer"
+  }
+  lappend ordered $chain
+}
+set chains $ordered
+
 proc output_net {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {

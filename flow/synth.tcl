@@ -10,8 +10,8 @@ hierarchy -check -top $::env(DESIGN_NAME)
 synth -run :fine
 
 # Kept hierarchy
-# The lane units and histograms stay modules, so that their cells carry the
-# instance path that the placement regions select on.
+# The lane units and histograms stay modules, so that their cells carry
+# their instance path into placement and timing reports.
 foreach unit {cmc_lane cmc_trace_buf cmc_tap_bank cmc_hist} {
   setattr -mod -set keep_hierarchy 1 *${unit}*
 }

@@ -346,8 +346,10 @@ proc scan_next {net index} {
 }
 set chains {}
 set chained 0
+set metastable {}
 for {set index 0} {$index < 8} {incr index} {
   set length 0
+  set last   ""
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net   [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set ends  0
@@ -358,7 +360,12 @@ for {set index 0} {$index < 8} {incr index} {
       break
     }
     incr length
+    set last $inst
     set net [[$inst findITerm Q] getNet]
+  }
+  # A synchronizer's first stage drives a net named meta
+  if {$last ne "" && $net ne "NULL" && [regexp {\.meta(\[\d+\])?$} [string map {\\ {}} [$net getName]]]} {
+    lappend metastable "$index ([$last getName])"
   }
   if {$length && !$ends} { set length -$length }
   lappend chains $length
@@ -367,6 +374,8 @@ for {set index 0} {$index < 8} {incr index} {
 set complete [expr {[llength [lsearch -all -inline -integer -not $chains 0]] == 8 && [llength [lsearch -all -inline -regexp $chains {^-}]] == 0}]
 verdict [expr {$plain == 0 && $scan > 0 && $complete && $chained == $scan}] scan_chains \
   "$scan scan flops, $plain plain, chain lengths [join $chains { }], $chained chained"
+verdict [expr {![llength $metastable]}] scan_ends \
+  [expr {[llength $metastable] ? "chains end on a synchronizer first stage: [join $metastable {, }]" : "no chain ends on a synchronizer first stage"}]
 
 puts "check_floorplan: $checks checks, [expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]
