@@ -10,7 +10,7 @@ RESULTS     := $(FLOW_BUILD)/results/ihp-sg13g2/cmc/base
 ORFS         = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
                WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci test ci-flow synth synth-lanes1 floorplan place global-place \
+.PHONY: all ci test signoff ci-flow synth synth-lanes1 floorplan place global-place \
         cts grt route gds views views-gds views-lef views-lib views-netlist \
         views-spef views-sdc check-flow check-floorplan check-floorplan-cases \
         early clean-flow
@@ -84,6 +84,27 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 gds: $(FINAL_ODB) $(FINAL_GDS)
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# A repair round on the routed database, in its own flow variant. The routed
+# database is read as a file, not named as a prerequisite, so that this
+# stage never starts the base flow again.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cmc/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1
+
+.PHONY: eco
+eco:
+	test -f $(FINAL_ODB) && test -f $(RESULTS)/6_final.spef
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	ECO_ODB=$(FINAL_ODB) ECO_SPEF=$(RESULTS)/6_final.spef \
+	  $(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
 
 # =============================================================================
 # Hand-off views
@@ -165,6 +186,17 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
 	$(MAKE) early
+
+# Every result from a clean checkout: the flow to GDS, the whole sign-off
+# run, the project's own checks and a row of the run table. Each part runs
+# even when an earlier one fails; the exit status counts them all.
+signoff: gds
+	signoff run signoff/cmc.toml; echo $$? > build/signoff_status
+	$(MAKE) --no-print-directory checks; echo $$? > build/checks_status
+	python3 scripts/run_row.py build/signoff/cmc/report.json \
+	  $(FLOW_BUILD)/logs/ihp-sg13g2/cmc/base/5_1_grt.log $$(git rev-parse --short HEAD) \
+	  | tee build/run_row.csv
+	test "$$(cat build/signoff_status)" = 0 && test "$$(cat build/checks_status)" = 0
 
 # Sign-off checks that need only the sources
 test:

@@ -62,3 +62,39 @@ input_ns  = [0.0, 3.3]
 output_ns = [0.0, 3.75]
 driver    = "sg13g2_buf_2"
 load_ff   = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_start"]
+to     = ["u_ctrl.u_sync_bist.meta"]
+reason = "asynchronous outside pin, two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cfg_ack", "u_cdc.cfg_req", "u_cdc.status_ack", "u_cdc.status_req"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_rst_ring.meta", "u_rst_ring.release_q"]
+reason = "ring reset, asynchronous assertion and two-flop release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_main.meta", "u_rst_main.release_q"]
+reason = "main reset, asynchronous assertion and two-flop release"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.status_transfer"]
+to     = ["ring_status"]
+reason = "held status set, captured on ring_clk only when the synchronized status request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.cfg_transfer", "u_cdc.cfg_fresh_transfer"]
+to     = ["clear_request", "init_request", "main_cfg", "u_cdc.clear_seen", "u_cdc.init_seen"]
+reason = "held configuration set, captured on clk only when the synchronized configuration request toggles"
