@@ -1,0 +1,84 @@
+=========
+Run table
+=========
+
+Each run below reached the stage given, and its record in this folder holds
+the tool's own lines. Slack is at the slow corner in func for setup and the
+worst corner for hold, in ns; area is standard cells without fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - cell area
+   * - 01 trial synthesis
+     - before 4a2e766
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 524,831
+   * - 02 first placement
+     - before 4a2e766
+     - global placement
+     - -0.32
+     - -0.99
+     - not timed
+     - not run
+     - not run
+     - 524,831 (synthesis)
+   * - 03 lane regions P1, P2
+     - before 4a2e766
+     - global placement (P1 diverged)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - 05 F1
+     - before 4a2e766
+     - GDS
+     - -0.67
+     - -3.27
+     - -0.27
+     - 0
+     - 0
+     - about 792,000
+   * - 05 M1
+     - before 4a2e766
+     - GDS
+     - -0.71
+     - -2.40
+     - -0.34
+     - 0
+     - 0
+     - 779,740
+   * - 06 whole sign-off on M1
+     - before 4a2e766
+     - sign-off
+     - -1.25
+     - -13.85
+     - -0.36
+     - 0
+     - 0
+     - 779,740
+
+The RTL column names the source the netlist was synthesized from. Runs 01 to
+06 all used RTL older than commit 4a2e766, which marks the first transfer
+after a ring reset; the flow is being run again from synthesis on the
+current RTL. Run 06 itself was made with the configuration of commit
+3169433. Run 04 checked the sources only (bench, coverage, mutants) and has no
+layout figures. Runs 05 F1 and M1 were timed by an OpenROAD session on the
+flow's extraction with both corners loaded; run 06 by the sign-off command,
+one corner at a time. The F1 cell area is the design area at global route
+less the macros.

@@ -1,0 +1,97 @@
+# Kurashiki-CMC
+
+Kurashiki-CMC is the adaptive common-mode phase canceller of a DAS
+interrogator, built as one flat hard block (`cmc`) in IHP SG13G2 at 120 MHz.
+Each trace of up to 8,192 channels of 16-bit differential phase arrives two
+channels per cycle. The block averages the reference channels, builds a
+512-bucket histogram of the fiber channels per channel position, takes the
+fiber-wide median at trace end, and reads the trace back from its buffer while
+it subtracts a two-tap estimate (reference and median) from every channel and
+updates both taps by normalized LMS. Corrected channels leave two per cycle.
+Configuration arrives over a byte-wide register ring on its own 25 MHz clock,
+and an RTL memory test drives the BIST ports of the fourteen SRAM macros.
+
+![Routed layout of cmc, coloured by unit: lane 0 blue, lane 1 green,
+histograms orange, clock tree yellow, other logic grey, macros dark grey](runs/layout.png)
+
+The picture is the routed database of run 05 (4,924.8 x 1,001.7 um die), made
+by scripts/layout_dump.tcl and scripts/layout_png.py.
+
+**The design is not signed off.** The last whole sign-off run ended
+`SIGNOFF FAIL`; every miss is listed in signoff/pending with its figure. RTL
+freeze has not been declared.
+
+## Targets and measured figures
+
+The table below holds each target of the specification against the latest
+measured figure and the run that made it. Runs are recorded in runs/. Figures
+marked 06 come from the whole sign-off run on commit 3169433; the bench and
+mutant figures come from the sign-off source checks on commit 7eece32.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | -1.25 ns (func, bist) | 06 |
+| Hold at every corner, uncertainty 50 ps | slack >= 0 | -0.36 ns (scan shift-in paths) | 06 |
+| Placed WNS at slow, func and bist | within 5% (-0.42 ns) | -0.32 ns | 02 |
+| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 04 (`test=workload`) |
+| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 04 |
+| Full traces checked against the model | >= 3 | 5 | 04 |
+| Starting utilization | 52% | 51.9% | 01 |
+| Outline aspect | 5:1 | 4.994:1 | 01 |
+| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.52% (6.25 mV) | 06 |
+| Flops behind clock gates | >= 90% | 98.5% (4,891 of 4,965) | 05, scripts/gated_flops.sh |
+| Idle standard-cell power / full load | <= 15% | 2.7% (placed netlist) | scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 26.1% (placed netlist) | scripts/power_ratio.sh |
+| SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
+| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,387 after synthesis | 06 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 04 |
+| Coverage, lines / branches | 90% | 99.0% / 98.5% | 04 |
+| TopMetal2 shapes in the block | none | none | scripts/tm2.py on run 05 |
+| DRC (main rules), LVS | clean | clean | 06 |
+
+The power ratios come from the placed netlist with the bench's earlier
+activity, without a clock tree, and are estimates until the script runs on the
+final netlist.
+
+## What is closed and what is open
+
+Closed: the specification, interface and review documents; the bit-exact
+reference model; the RTL of every unit at full size; the self-checking bench
+(nine runs, all passing) with its gating assertions; constraints for the
+three modes; the flow to a routed GDS with no router violation, no antenna,
+clean DRC and LVS and IR drop within its limit; the project's own checks.
+
+Open, each in signoff/pending: setup and hold slack, slew and capacitance,
+clock-pin slew and port-register skew after routing (the flow has no repair
+step after detailed routing yet); the gate-level and RTL comparisons wait for
+the rebuilt layout; lane placement regions are not implemented, because the
+placer diverges with any region beside fourteen macros (run 03).
+
+## Building
+
+The project needs the installed tools it was built with: the `signoff`
+command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
+OpenROAD, Yosys, Verilator 5, Icarus Verilog, KLayout with its Python module,
+and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result; nothing
+built is committed.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off source checks (lock, design, bench, mutants, coverage), the flow through global placement with its checks and the early sign-off run, and the bench with its bound assertions |
+| `make bench` | the nine bench runs on Verilator, with the gating assertions |
+| `make bench-one-lane` | the bench with `LANES = 1` (outside sign-off) |
+| `make gds` | the flow from synthesis to the routed database and GDS |
+| `make signoff` | `make gds`, the whole sign-off run, the project's own checks and a run-table row |
+| `make checks` | the project's own checks on the final layout |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty per corner, SDC per mode |
+
+The gating assertions (tb/cmc_checks.sv) are bound to the wrappers and run in
+`make bench`; the sign-off bench leaves them out, because it counts a `bind`
+as reaching inside the design.
+
+## Documents
+
+- doc/spec.rst, the specification with its floorplan and clocking
+- doc/interface.rst, ports, registers and the outcome where requests meet
+- doc/design_review.rst, the review table
+- runs/, the run table and the record of each run that decided something
