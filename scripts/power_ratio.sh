@@ -26,14 +26,31 @@ done
 [ "$parasitics" = placement ] || [ -f "$parasitics" ] || fail "no parasitics $parasitics"
 mkdir -p "$work"
 
+# Bench copy
+# Verilator 5.046 stops in V3Localize when a traced process opens with a
+# delay, as the ring clock does, so the copy first writes ring_clk its
+# initial value. That raises no event, and the bench runs as it is.
+bench=$work/cmc_tb.sv
+sed 's/^    #3\.1;$/    ring_clk = 1'"'"'b0;\n    #3.1;/' tb/cmc_tb.sv > "$bench"
+[ "$(grep -c "^    ring_clk = 1'b0;$" "$bench")" -eq 1 ] || fail "no ring clock offset in tb/cmc_tb.sv"
+
 # Bench runs on the netlist
 # Names that begin with an underscore are dumped too, since most flat cells
 # have one.
 SIM_FLAGS="--trace-saif --trace-underscore" "$scripts/netlist_sim.sh" power_activity_tb "$netlist" "$work" \
-  model/cmc_model.sv tb/cmc_tb.sv "$scripts/power_activity_tb.sv" 2> "$work/sim_build.err" \
+  model/cmc_model.sv "$bench" "$scripts/power_activity_tb.sv" 2> "$work/sim_build.err" \
   || fail "simulation build failed ($work/build.log)"
 provenance=$work/activity.txt
-echo "Windows: idle 4000 clk cycles from 1000 after the main reset ends, quarter four trace slots from the first start-of-trace, workload three slots from the second" > "$provenance"
+{
+  printf '%-12s %s  %s\n' database "$(md5sum < "$odb" | cut -c1-32)" "$odb"
+  printf '%-12s %s  %s\n' netlist "$(md5sum < "$netlist" | cut -c1-32)" "$netlist"
+  if [ "$parasitics" = placement ]; then
+    printf '%-12s %s\n' parasitics "estimated from placement"
+  else
+    printf '%-12s %s  %s\n' parasitics "$(md5sum < "$parasitics" | cut -c1-32)" "$parasitics"
+  fi
+} > "$provenance"
+echo "Windows: idle 4000 clk cycles from 1000 after the main reset ends, quarter four trace slots from the first start-of-trace, workload three slots from the second" >> "$provenance"
 printf '%-16s %-16s %-26s %s\n' run "clk cycles" "window (ns)" "netlist and simulator" >> "$provenance"
 for run in idle quarter workload; do
   for edge in start end; do

@@ -40,8 +40,8 @@ mutant figures come from the sign-off source checks on commit 7eece32.
 | Outline aspect | 5:1 | 4.994:1 | 01 |
 | Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.52% (6.25 mV) | 06 |
 | Flops behind clock gates | >= 90% | 98.5% (4,891 of 4,965) | 05, scripts/gated_flops.sh |
-| Idle standard-cell power / full load | <= 15% | 2.7% (placed netlist) | scripts/power_ratio.sh |
-| Quarter load / full load | <= 40% | 26.1% (placed netlist) | scripts/power_ratio.sh |
+| Idle standard-cell power / full load | <= 15% | 11.7% (6.08 of 51.84 mW) | 05 M1, scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 35.7% (18.53 mW) | 05 M1, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
 | Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,387 after synthesis | 06 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 04 |
@@ -49,9 +49,12 @@ mutant figures come from the sign-off source checks on commit 7eece32.
 | TopMetal2 shapes in the block | none | none | scripts/tm2.py on run 05 |
 | DRC (main rules), LVS | clean | clean | 06 |
 
-The power ratios come from the placed netlist with the bench's earlier
-activity, without a clock tree, and are estimates until the script runs on the
-final netlist.
+The power ratios come from the routed netlist of run 05 (M1) with its
+extracted parasitics at the typical corner, and the activity of the bench
+runs `test=idle`, `test=quarter` and `test=workload` dumped by Verilator 5.046
+from a copy of the bench with one added statement that works round a
+Verilator fault in SAIF tracing; the script records the windows and the
+files' checksums.
 
 ## What is closed and what is open
 
