@@ -40,3 +40,11 @@ chains over 4,965 scan flops), and failed as intended on the two broken
 cases under tests/cases. The early sign-off run passed lock, sdc,
 constrained and exceptions in every mode once the ports without a
 specification budget had entries in the sign-off configuration.
+
+The picture below is the placed database after detailed placement, coloured
+by unit as in the README (lane 0 blue, lane 1 green, histograms orange, clock
+gates yellow, other logic grey, macros dark grey). The two lanes separate
+into their halves without placement regions, and the tap macros at both ends
+are reached across an emptier band.
+
+.. image:: placed.png
