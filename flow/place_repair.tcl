@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# place_repair.tcl  Clock root cells, then setup repair
+# place_repair.tcl  Clock root cells, then electrical and setup repair
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -72,11 +72,16 @@ foreach name {u_gate_lane[0] u_gate_lane[1] u_gate_end u_gate_bist} {
 detailed_placement
 
 # =============================================================================
-# Setup repair
+# Electrical and setup repair
 # =============================================================================
 
-# Hold waits for the clock tree
+# The move leaves each enable flop far from the logic that drives its D pin,
+# and the flow's own repair_design ran before it, so the long input nets are
+# buffered here. Placement wires read the end enable flop's D slew at 1.97 ns
+# where extraction after routing gave 4.44, so the repair keeps margins of
+# 40% on slew and 20% on capacitance. Hold waits for the clock tree.
 estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,242 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Repair rounds on the routed database
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# =============================================================================
+# Design and extracted parasitics
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(CMC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc report_state {when} {
+  utl::info FLW 960 "$when: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]], hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]"
+  utl::info FLW 961 "$when: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count] violations"
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set start_time [clock seconds]
+
+remove_fillers
+set cells_before [llength [$block getInsts]]
+source $::env(FASTROUTE_TCL)
+
+# =============================================================================
+# Repair rounds
+# =============================================================================
+
+# Each round after the first repairs on its own extraction, because the new
+# buffers' wires are only estimated in the round that adds them
+set rounds 2
+set spef $::env(ECO_SPEF)
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1} {
+    set spef $::env(RESULTS_DIR)/6_0_eco_round[expr {$round - 1}].spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
+
+  # Nets that the repair changes lose their extracted parasitics. With the
+  # placement estimate as the source they are estimated again. With none,
+  # the resizer reads them as bare pins and drives 500 um wires with buf_1.
+  estimate_parasitics -placement
+
+  # One extraction, read by both corners
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_state "round $round extracted"
+
+  # Cells and net pins before the edits
+  set placement {}
+  foreach inst [$block getInsts] {
+    dict set placement [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  set connections {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [net_pins $net]
+  }
+
+  global_route -start_incremental
+
+  # Estimated wires read short against extracted ones, so the repair keeps
+  # margins
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+
+  # The margin covers the estimated wires of the new buffers
+  repair_timing -hold -hold_margin 0.08 -verbose
+
+  # Timing repair can undo some of the electrical repair
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+
+  # Nets over the fanout limit
+  # Clock nets and some rebuffered nets can keep 9 to 15 loads.
+  # The far half of the loads goes to a copy of a buffer driver, fed from the
+  # same net, so that clock sinks keep their depth. Any other driver, or a
+  # buffer whose input net is full, gets a buffer after it.
+  set fanout_max 8
+  set split_index 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $fanout_max} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+
+    set master [$driver_inst getMaster]
+    set input_net $net
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set upper [[$driver_inst findITerm A] getNet]
+      set upper_loads 0
+      foreach iterm [$upper getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { incr upper_loads }
+      }
+      if {$upper_loads < $fanout_max} {
+        set input_net $upper
+      }
+    }
+    if {$input_net eq $net} {
+      set master [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+
+    # Split along the longer spread of the loads
+    set keyed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list $iterm $x $y]
+    }
+    set by_x [lsort -integer -index 1 $keyed]
+    set by_y [lsort -integer -index 2 $keyed]
+    set spread_x [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set spread_y [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    set sorted [expr {$spread_x >= $spread_y ? $by_x : $by_y}]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+    set name eco_split_$split_index
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType [$net getSigType]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $buffer_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $buffer_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 963 "[$net getName]: [llength $moved] of [llength $loads] loads moved to $name ([$master getName])"
+    incr split_index
+  }
+
+  report_state "round $round repaired, estimated wires"
+
+  # Only new and resized cells move. The rest are locked around the placer.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placement $name]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $placement $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net whose pins changed, moved or were resized are removed,
+  # so that the router builds them again from the new guides
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placement $name] && [dict get $placement $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 964 "round $round: [dict size $touched] nets touched, $destroyed wires removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                    -output_maze $::env(RESULTS_DIR)/maze.log \
+                    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+}
+
+# =============================================================================
+# Fill and write
+# =============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set cells_after 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} { incr cells_after }
+}
+utl::info FLW 965 "cells [expr {$cells_after - $cells_before}] added, [expr {[clock seconds] - $start_time}] s"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
