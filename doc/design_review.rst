@@ -260,4 +260,4 @@ The table below gives them in the same form.
        reset triggered, which can then sample the register while it changes.
      - The minimum ``rst_n`` is 20 ``clk`` cycles (167 ns), which outlasts
        that capture (160 ns).
-     - not covered, ``test=resets`` applies 4-cycle resets
+     - ``test=resets``, every main reset at the 20-cycle minimum
