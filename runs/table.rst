@@ -72,11 +72,19 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 779,740
+   * - 08 rebuilt flow and whole sign-off
+     - 4a2e766 and later (cf89072)
+     - sign-off
+     - -0.090
+     - -0.090
+     - -0.093
+     - 0
+     - 0
+     - 783,752
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
-after a ring reset; the flow is being run again from synthesis on the
-current RTL. Run 06 itself was made with the configuration of commit
+after a ring reset; run 08 used the RTL of commit cf89072. Run 06 itself was made with the configuration of commit
 3169433. Run 04 checked the sources only (bench, coverage, mutants) and has no
 layout figures. Runs 05 F1 and M1 were timed by an OpenROAD session on the
 flow's extraction with both corners loaded; run 06 by the sign-off command,

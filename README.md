@@ -14,47 +14,50 @@ and an RTL memory test drives the BIST ports of the fourteen SRAM macros.
 ![Routed layout of cmc, coloured by unit: lane 0 blue, lane 1 green,
 histograms orange, clock tree yellow, other logic grey, macros dark grey](runs/layout.png)
 
-The picture is the routed database of run 05 (4,924.8 x 1,001.7 um die), made
+The picture is the routed database of run 08 (4,924.8 x 1,001.7 um die), made
 by scripts/layout_dump.tcl and scripts/layout_png.py.
 
-**The design is not signed off.** The last whole sign-off run ended
-`SIGNOFF FAIL`; every miss is listed in signoff/pending with its figure. RTL
-freeze has not been declared.
+**The design is not signed off.** The last whole sign-off run (run 08) ended
+`SIGNOFF FAIL` with 25 checks passed and slack, electrical, clocks and rtl
+failed; every miss is listed in signoff/pending with its figure. RTL freeze
+has not been declared.
 
 ## Targets and measured figures
 
 The table below holds each target of the specification against the latest
 measured figure and the run that made it. Runs are recorded in runs/. Figures
-marked 06 come from the whole sign-off run on commit 3169433; the bench and
-mutant figures come from the sign-off source checks on commit 7eece32.
+marked 08 come from the whole sign-off run on commit cf89072; the bench and
+mutant figures come from the sign-off source checks of the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | -1.25 ns (func, bist) | 06 |
-| Hold at every corner, uncertainty 50 ps | slack >= 0 | -0.36 ns (scan shift-in paths) | 06 |
+| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | -0.090 ns on 1 endpoint (func, bist) | 08 |
+| Hold at every corner, uncertainty 50 ps | slack >= 0 | -0.093 ns (slow), -0.071 ns (fast), scan inputs | 08 |
 | Placed WNS at slow, func and bist | within 5% (-0.42 ns) | -0.32 ns | 02 |
-| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 04 (`test=workload`) |
-| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 04 |
-| Full traces checked against the model | >= 3 | 5 | 04 |
+| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 08 (`test=workload`) |
+| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 08 |
+| Full traces checked against the model | >= 3 | 5 | 08 |
 | Starting utilization | 52% | 51.9% | 01 |
 | Outline aspect | 5:1 | 4.994:1 | 01 |
-| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.52% (6.25 mV) | 06 |
+| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.51% (6.12 mV) at 50.32 mW | 08 |
 | Flops behind clock gates | >= 90% | 98.5% (4,891 of 4,965) | 05, scripts/gated_flops.sh |
 | Idle standard-cell power / full load | <= 15% | 11.7% (6.08 of 51.84 mW) | 05 M1, scripts/power_ratio.sh |
 | Quarter load / full load | <= 40% | 35.7% (18.53 mW) | 05 M1, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
-| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,387 after synthesis | 06 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 04 |
+| Clock-pin slew at typical | <= 150 ps | 399 ps on 23 of 4,961 pins | 08 |
+| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,262 after synthesis | 08 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 04, 08 |
 | Coverage, lines / branches | 90% | 99.0% / 98.5% | 04 |
 | TopMetal2 shapes in the block | none | none | scripts/tm2.py on run 05 |
-| DRC (main rules), LVS | clean | clean | 06 |
+| DRC (main rules), LVS | clean | clean | 08 |
 
 The power ratios come from the routed netlist of run 05 (M1) with its
 extracted parasitics at the typical corner, and the activity of the bench
 runs `test=idle`, `test=quarter` and `test=workload` dumped by Verilator 5.046
 from a copy of the bench with one added statement that works round a
 Verilator fault in SAIF tracing; the script records the windows and the
-files' checksums.
+files' checksums. The project's own scripts have not yet run on run 08's
+layout.
 
 ## What is closed and what is open
 
@@ -64,11 +67,16 @@ reference model; the RTL of every unit at full size; the self-checking bench
 three modes; the flow to a routed GDS with no router violation, no antenna,
 clean DRC and LVS and IR drop within its limit; the project's own checks.
 
-Open, each in signoff/pending: setup and hold slack, slew and capacitance,
-clock-pin slew and port-register skew after routing (the flow has no repair
-step after detailed routing yet); the gate-level and RTL comparisons wait for
-the rebuilt layout; lane placement regions are not implemented, because the
-placer diverges with any region beside fourteen macros (run 03).
+Open, each in signoff/pending: setup slack on one endpoint and hold on the
+scan inputs of the tap collars, slew and capacitance, and clock-pin slew
+below clock gates, none of which had a repair after detailed routing yet (the
+scripted repair `make eco`, run 07, is not yet part of the signed-off path);
+eight registers and five histogram BIST enables that the RTL comparison finds
+different. The gains divider and the reference sum were changed after run 08
+(commit after cf89072) to shorten the two RTL paths that run 07 named; the
+layout has not been rebuilt with them. Lane placement regions are not
+implemented, because the placer diverges with any region beside fourteen
+macros (run 03).
 
 ## Building
 
