@@ -201,9 +201,6 @@ module cmc_in (
   // ---------------------------------------------------------------------------
   // Beat stream
   // ---------------------------------------------------------------------------
-  logic beat_ref0;
-  logic beat_ref1;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       beat_valid <= 1'b0;
@@ -219,74 +216,97 @@ module cmc_in (
       beat_ch1    <= s2_ch1;
       beat_fiber0 <= s2_channel0 >= fiber_start;
       beat_fiber1 <= s2_channel1 >= fiber_start;
-      beat_ref0   <= (s2_channel0 >= ref_start) & (s2_channel0 < ref_end);
-      beat_ref1   <= (s2_channel1 >= ref_start) & (s2_channel1 < ref_end);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Local beat copy
+  // ---------------------------------------------------------------------------
+  // The fiber count and the reference sum read this copy, not the beat
+  // stream, because the beat stream flops drive both trace buffers across the
+  // die. The copy is cleared between beats rather than held, because synthesis
+  // merges a plain duplicate back into the beat stream.
+  logic        s2_ref0;
+  logic        s2_ref1;
+  logic        local_first;
+  logic        local_end;
+  logic        local_fiber0;
+  logic        local_fiber1;
+  logic        local_any;
+  logic [15:0] local_ch0;
+  logic [15:0] local_ch1;
+
+  assign s2_ref0 = s2_valid & (s2_channel0 >= ref_start) & (s2_channel0 < ref_end);
+  assign s2_ref1 = s2_valid & (s2_channel1 >= ref_start) & (s2_channel1 < ref_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_first  <= 1'b0;
+      local_end    <= 1'b0;
+      local_fiber0 <= 1'b0;
+      local_fiber1 <= 1'b0;
+      local_any    <= 1'b0;
+      local_ch0    <= 16'd0;
+      local_ch1    <= 16'd0;
+    end else begin
+      local_first  <= s2_valid & (s2_index == 12'd0);
+      local_end    <= s2_valid & s2_last;
+      local_fiber0 <= s2_valid & (s2_channel0 >= fiber_start);
+      local_fiber1 <= s2_valid & (s2_channel1 >= fiber_start);
+      local_any    <= s2_ref0 | s2_ref1;
+      local_ch0    <= s2_ref0 ? s2_ch0 : 16'd0;
+      local_ch1    <= s2_ref1 ? s2_ch1 : 16'd0;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Fiber count
   // ---------------------------------------------------------------------------
-  logic        beat_first;
   logic [13:0] fiber_beat;
 
-  assign beat_first = beat_index == 12'd0;
-  assign fiber_beat = {13'd0, beat_fiber0} + {13'd0, beat_fiber1};
+  assign fiber_beat = {13'd0, local_fiber0} + {13'd0, local_fiber1};
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      if (beat_first)
-        fiber_count <= fiber_beat;
-      else
-        fiber_count <= fiber_count + fiber_beat;
-    end
+    if (local_first)
+      fiber_count <= fiber_beat;
+    else
+      fiber_count <= fiber_count + fiber_beat;
   end
 
   // ---------------------------------------------------------------------------
   // Reference sum
   // ---------------------------------------------------------------------------
-  logic               pair_valid;
   logic               pair_first;
-  logic               pair_last;
+  logic               pair_end;
   logic               pair_any;
   logic signed [16:0] pair_sum;
   logic               sum_done;
   logic               sum_seen;
   logic signed [23:0] sum;
-  logic signed [16:0] pair_ch0;
-  logic signed [16:0] pair_ch1;
-
-  assign pair_ch0 = beat_ref0 ? 17'($signed(beat_ch0)) : 17'sd0;
-  assign pair_ch1 = beat_ref1 ? 17'($signed(beat_ch1)) : 17'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_end   <= 1'b0;
+      pair_any   <= 1'b0;
+      pair_sum   <= 17'sd0;
       sum_done   <= 1'b0;
     end else begin
-      pair_valid <= beat_valid;
-      sum_done   <= pair_valid & pair_last;
+      pair_first <= local_first;
+      pair_end   <= local_end;
+      pair_any   <= local_any;
+      pair_sum   <= 17'($signed(local_ch0)) + 17'($signed(local_ch1));
+      sum_done   <= pair_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      pair_first <= beat_first;
-      pair_last  <= beat_last;
-      pair_any   <= beat_ref0 | beat_ref1;
-      pair_sum   <= pair_ch0 + pair_ch1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      if (pair_first) begin
-        sum      <= 24'(pair_sum);
-        sum_seen <= pair_any;
-      end else begin
-        sum      <= sum + 24'(pair_sum);
-        sum_seen <= sum_seen | pair_any;
-      end
+    if (pair_first) begin
+      sum      <= 24'(pair_sum);
+      sum_seen <= pair_any;
+    end else begin
+      sum      <= sum + 24'(pair_sum);
+      sum_seen <= sum_seen | pair_any;
     end
   end
 

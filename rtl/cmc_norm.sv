@@ -53,8 +53,10 @@ module cmc_norm (
   logic [33:0] remainder_med;
   logic [34:0] trial_ref;
   logic [34:0] trial_med;
-  logic        fits_ref;
-  logic        fits_med;
+  logic [35:0] difference_ref;
+  logic [35:0] difference_med;
+  logic        borrow_ref;
+  logic        borrow_med;
 
   // Sequence
   // One bit per step keeps every step decode down to a single flop.
@@ -177,12 +179,16 @@ module cmc_norm (
 
   // Long division
   // Quotient bits enter the low half of the scaled value as its numerator
-  // bits leave, so each low half ends as the quotient.
-  assign divisor   = {power, 2'b00};
-  assign trial_ref = {remainder_ref, scaled_ref[15]};
-  assign trial_med = {remainder_med, scaled_med[15]};
-  assign fits_ref  = trial_ref >= 35'(divisor);
-  assign fits_med  = trial_med >= 35'(divisor);
+  // bits leave, so each low half ends as the quotient. Each step makes one
+  // subtraction and lets its borrow choose between the difference and the
+  // old remainder, to keep a separate comparator off the critical path.
+  assign divisor        = {power, 2'b00};
+  assign trial_ref      = {remainder_ref, scaled_ref[15]};
+  assign trial_med      = {remainder_med, scaled_med[15]};
+  assign difference_ref = {1'b0, trial_ref} - 36'(divisor);
+  assign difference_med = {1'b0, trial_med} - 36'(divisor);
+  assign borrow_ref     = difference_ref[35];
+  assign borrow_med     = difference_med[35];
 
   always_ff @(posedge clk) begin
     if (step[5]) begin
@@ -201,10 +207,10 @@ module cmc_norm (
       remainder_ref <= 34'(scaled_ref[48:16]);
       remainder_med <= 34'(scaled_med[48:16]);
     end else if (dividing) begin
-      remainder_ref          <= fits_ref ? 34'(trial_ref - 35'(divisor)) : trial_ref[33:0];
-      remainder_med          <= fits_med ? 34'(trial_med - 35'(divisor)) : trial_med[33:0];
-      scaled_ref[15:0]       <= {scaled_ref[14:0], fits_ref};
-      scaled_med[15:0]       <= {scaled_med[14:0], fits_med};
+      remainder_ref    <= borrow_ref ? trial_ref[33:0] : difference_ref[33:0];
+      remainder_med    <= borrow_med ? trial_med[33:0] : difference_med[33:0];
+      scaled_ref[15:0] <= {scaled_ref[14:0], ~borrow_ref};
+      scaled_med[15:0] <= {scaled_med[14:0], ~borrow_med};
     end
   end
 
