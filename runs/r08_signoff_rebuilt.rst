@@ -70,3 +70,21 @@ arises in synthesis and was not diagnosed in this run.
 
 Each miss stands in signoff/pending with its figure. The picture in the
 README is this run's routed database.
+
+``make checks`` then ran the project's own scripts on this layout, and all
+eight passed::
+
+    PASS scan_shift 8 chains of 658 658 658 658 658 658 653 360 flops (4961 in all), 200 bits each arrived in order
+    PASS x_check 0 samples with an unknown control output, 0 beats with unknown data, 4096 of 4096 beats out, 4 ring bytes
+    PASS bist_netlist good macros: done 1, fail 0 after 26108 cycles, BIST_MAP 0000, STATUS 0600; stuck bit in lane 0 trace macro 0: done 1, fail 1, BIST_MAP 0001, STATUS 0e00
+    PASS power_ratio standard cells idle 5.8717 mW (11.7%), quarter 17.6618 mW (35.3%), full 49.9527 mW; limits 15% and 40%; pins annotated 98.3/98.3/98.3%
+    PASS gated_flops 4893 of 4961 flops (98.6%) behind clock gates, 90% needed
+    PASS outline aspect core 4888.80 x 979.02 um, 4.994:1; utilization starting 51.9%; placed_utilization 57.7%; pin_sides north 36, south 34, west 42
+    PASS tm2 0 TopMetal2 shapes (layer 134) in cmc, 0 wider than 5.0 um, no TM2.bR violation
+    PASS clock_slew does not apply: constraints/cmc.sdc sets no set_max_transition -clock_path
+
+The x_check script simulates the RTL, which by then held the divider and
+reference-sum change of the next commit; the other seven read this run's
+netlist, parasitics and GDS. The clock-slew script does not apply because the
+SDC sets no clock-path slew limit; sign-off's own clock-pin slew check is the
+one that fails.

@@ -40,24 +40,26 @@ mutant figures come from the sign-off source checks of the same RTL.
 | Starting utilization | 52% | 51.9% | 01 |
 | Outline aspect | 5:1 | 4.994:1 | 01 |
 | Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.51% (6.12 mV) at 50.32 mW | 08 |
-| Flops behind clock gates | >= 90% | 98.5% (4,891 of 4,965) | 05, scripts/gated_flops.sh |
-| Idle standard-cell power / full load | <= 15% | 11.7% (6.08 of 51.84 mW) | 05 M1, scripts/power_ratio.sh |
-| Quarter load / full load | <= 40% | 35.7% (18.53 mW) | 05 M1, scripts/power_ratio.sh |
+| Flops behind clock gates | >= 90% | 98.6% (4,893 of 4,961) | 08, scripts/gated_flops.sh |
+| Idle standard-cell power / full load | <= 15% | 11.7% (5.87 of 49.95 mW) | 08, scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 35.3% (17.66 mW) | 08, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
 | Clock-pin slew at typical | <= 150 ps | 399 ps on 23 of 4,961 pins | 08 |
 | Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,262 after synthesis | 08 |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 04, 08 |
 | Coverage, lines / branches | 90% | 99.0% / 98.5% | 04 |
-| TopMetal2 shapes in the block | none | none | scripts/tm2.py on run 05 |
+| TopMetal2 shapes in the block | none | none | 08, scripts/tm2.py |
+| Scan chains shifted on the final netlist | eight | eight (658 x 6, 653, 360 flops) | 08, scripts/scan_shift.sh |
+| Memory test on the final netlist | passes, reports a planted fault | passes; BIST_MAP 0001 with the fault | 08, scripts/bist_netlist.sh |
 | DRC (main rules), LVS | clean | clean | 08 |
 
-The power ratios come from the routed netlist of run 05 (M1) with its
+The power ratios come from the routed netlist of run 08 with the flow's
 extracted parasitics at the typical corner, and the activity of the bench
 runs `test=idle`, `test=quarter` and `test=workload` dumped by Verilator 5.046
 from a copy of the bench with one added statement that works round a
 Verilator fault in SAIF tracing; the script records the windows and the
-files' checksums. The project's own scripts have not yet run on run 08's
-layout.
+files' checksums. All eight of the project's own scripts passed on run 08's
+layout (`make checks`).
 
 ## What is closed and what is open
 
