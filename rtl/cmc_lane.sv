@@ -45,7 +45,7 @@ module cmc_lane #(
   logic signed [32:0] rounding;
   logic        [15:0] w_ref_init;
   logic        [15:0] w_med_init;
-  logic        [13:0] last_index;
+  logic        [12:0] last_pair;
   logic               pad;
 
   always_ff @(posedge clk) begin
@@ -63,18 +63,20 @@ module cmc_lane #(
 
   // A lane with an odd channel count runs one pad channel more, which writes
   // back the unused half of the last tap word unchanged and gives no output.
+  // The lane always issues an even number of channels, so the last index is
+  // odd and only its upper bits are held: last index = 2 x last_pair + 1.
   if (LANES == 2) begin : g_count_two
     always_ff @(posedge clk) begin
       if (rb_start) begin
-        last_index <= {1'b0, rb_beats} + {13'd0, rb_beats[0]} - 14'd1;
-        pad        <= rb_beats[0];
+        last_pair <= 13'(({1'b0, rb_beats} + {13'd0, rb_beats[0]} - 14'd1) >> 1);
+        pad       <= rb_beats[0];
       end
     end
   end else begin : g_count_one
     always_ff @(posedge clk) begin
       if (rb_start) begin
-        last_index <= {rb_beats, 1'b0} - 14'd1;
-        pad        <= 1'b0;
+        last_pair <= rb_beats - 13'd1;
+        pad       <= 1'b0;
       end
     end
   end
@@ -86,7 +88,7 @@ module cmc_lane #(
   logic [13:0] issue_index;
   logic        issue_last;
 
-  assign issue_last = (issue_index == last_index);
+  assign issue_last = (issue_index[13:1] == last_pair) & issue_index[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
