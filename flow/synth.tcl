@@ -6,6 +6,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Lane enable flops kept apart
+# Each lane root gate has its own enable flop by the clock plan. The RTL
+# loads both from one term, so coarse synthesis would fold the two bits of
+# the register into one flop, which then drove both gates with 520 fF and
+# held the only setup miss (run 08). Its bits are made single cells and kept.
+yosys proc
+simplemap {cmc_ctrl$cmc.u_ctrl/$driver$enable_lane}
+setattr -set keep 1 {cmc_ctrl$cmc.u_ctrl/w:enable_lane} %ci1 {cmc_ctrl$cmc.u_ctrl/w:enable_lane} %d
+
 # Coarse synthesis
 synth -run :fine
 
@@ -15,6 +24,14 @@ synth -run :fine
 foreach unit {cmc_lane cmc_trace_buf cmc_tap_bank cmc_hist} {
   setattr -mod -set keep_hierarchy 1 *${unit}*
 }
+# Histogram collar registers kept apart
+# The two histogram collars are one BIST group and see the same inputs, so
+# flat synthesis would merge their registers and drive both macros' BIST
+# ports from one collar; the rtl comparison of the final netlist then could
+# not match the second collar (run 08).
+setattr -set keep 1 \
+  {cmc_bist_collar$cmc.g_hist_collar*/t:$adff} {cmc_bist_collar$cmc.g_hist_collar*/t:$adffe} \
+  {cmc_bist_collar$cmc.g_hist_collar*/t:$dff} {cmc_bist_collar$cmc.g_hist_collar*/t:$dffe}
 synth -flatten -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 json -o $::env(RESULTS_DIR)/mem.json
