@@ -65,7 +65,7 @@ $(FLOOR_ODB): $(RESULTS)/1_synth.odb flow/macro_place.tcl flow/pdn.tcl flow/pins
 $(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/global_connect.tcl flow/place_repair.tcl
 	$(ORFS) do-place
 
-$(CTS_ODB): $(PLACE_ODB) flow/post_cts.tcl constraints/cmc.sdc
+$(CTS_ODB): $(PLACE_ODB) flow/post_cts.tcl flow/clock_repair.tcl constraints/cmc.sdc
 	$(ORFS) do-cts
 
 $(GRT_ODB): $(CTS_ODB) flow/fastroute.tcl
@@ -89,29 +89,35 @@ gds: $(FINAL_ODB) $(FINAL_GDS)
 # ECO
 # =============================================================================
 
-# A repair round on the routed database, in its own flow variant. The routed
-# database is read as a file, not named as a prerequisite, so that this
-# stage never starts the base flow again.
+# A repair round on the routed database, in its own flow variant, whose
+# results are the block's final layout: sign-off, the project's checks and
+# the hand-off views all read them.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/cmc/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1
+ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 
-.PHONY: eco
-eco:
-	test -f $(FINAL_ODB) && test -f $(RESULTS)/6_final.spef
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_FINAL_GDS): $(FINAL_ODB) $(FINAL_GDS) flow/eco.tcl
+	test -f $(RESULTS)/6_final.spef
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_FINAL_ODB) $(ECO_FINAL_GDS)
 	ECO_ODB=$(FINAL_ODB) ECO_SPEF=$(RESULTS)/6_final.spef \
 	  $(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds
+	# The outline check reads the synthesis report beside the database
+	cp $(FLOW_BUILD)/reports/ihp-sg13g2/cmc/base/synth_stat.txt $(FLOW_BUILD)/reports/ihp-sg13g2/cmc/eco/
+
+.PHONY: eco
+eco: $(ECO_FINAL_GDS)
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
 
 VIEWS      = $(PROJECT_DIR)/build/views
-VIEW_RUN   = VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS) VIEW_SDC=$(PROJECT_DIR)/constraints/cmc.sdc \
+VIEW_RUN   = VIEW_ODB=$(ECO_FINAL_ODB) VIEW_DIR=$(VIEWS) VIEW_SDC=$(PROJECT_DIR)/constraints/cmc.sdc \
              VIEW_SPEF=$(VIEWS)/cmc.spef DESIGN_NAME=cmc \
              PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
              SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
@@ -122,18 +128,18 @@ PDK_ROOT    ?= /opt/pdk
 
 views: views-gds views-lef views-lib views-netlist views-spef views-sdc
 
-views-gds: $(FINAL_GDS)
+views-gds: $(ECO_FINAL_GDS)
 	mkdir -p $(VIEWS)
-	cp $(FINAL_GDS) $(VIEWS)/cmc.gds
+	cp $(ECO_FINAL_GDS) $(VIEWS)/cmc.gds
 
-views-lef: $(FINAL_ODB) flow/views.tcl
+views-lef: $(ECO_FINAL_GDS) flow/views.tcl
 	$(VIEW_RUN) VIEW=lef $(OPENROAD) flow/views.tcl
 
-views-netlist: $(FINAL_ODB)
+views-netlist: $(ECO_FINAL_GDS)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $(VIEWS)/cmc.v
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/cmc.v
 
-views-spef: $(FINAL_ODB) flow/views.tcl
+views-spef: $(ECO_FINAL_GDS) flow/views.tcl
 	$(VIEW_RUN) VIEW=spef $(OPENROAD) flow/views.tcl
 
 # One session for each corner
@@ -187,10 +193,11 @@ ci-flow:
 	$(MAKE) check-floorplan-cases
 	$(MAKE) early
 
-# Every result from a clean checkout: the flow to GDS, the whole sign-off
-# run, the project's own checks and a row of the run table. Each part runs
-# even when an earlier one fails; the exit status counts them all.
-signoff: gds
+# Every result from a clean checkout: the flow to GDS, the repair round on
+# the routed database, the whole sign-off run, the project's own checks and
+# a row of the run table. Each part runs even when an earlier one fails; the
+# exit status counts them all.
+signoff: eco
 	signoff run signoff/cmc.toml; echo $$? > build/signoff_status
 	$(MAKE) --no-print-directory checks; echo $$? > build/checks_status
 	python3 scripts/run_row.py build/signoff/cmc/report.json \

@@ -112,6 +112,7 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
                                 -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_REPAIR_TCL       = $(FLOW_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # =============================================================================

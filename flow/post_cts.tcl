@@ -93,3 +93,11 @@ utl::info FLW 951 "macro clock pins moved up $moved buffers"
 
 repair_timing_helper
 detailed_placement
+
+# =============================================================================
+# Clock-pin slew
+# =============================================================================
+
+source $::env(CLOCK_REPAIR_TCL)
+clock_repair
+detailed_placement

@@ -4,10 +4,11 @@
 
 CHECKS_DIR     := build/checks
 CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/cmc/base
-FINAL_ODB      ?= $(CHECKS_RESULTS)/6_final.odb
-FINAL_NETLIST  ?= $(CHECKS_RESULTS)/6_final.v
-FINAL_SPEF     ?= $(CHECKS_RESULTS)/6_final.spef
-FINAL_GDS      ?= $(CHECKS_RESULTS)/6_final.gds
+CHECKS_FINAL   ?= build/flow/results/ihp-sg13g2/cmc/eco
+CHECKS_ODB     ?= $(CHECKS_FINAL)/6_final.odb
+CHECKS_NETLIST ?= $(CHECKS_FINAL)/6_final.v
+CHECKS_SPEF    ?= $(CHECKS_FINAL)/6_final.spef
+CHECKS_GDS     ?= $(CHECKS_FINAL)/6_final.gds
 PLACED_ODB     ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 CHECKS_ROAD    := openroad -exit -no_init -threads 4
 PYTHON_EXE     ?= python3
@@ -23,14 +24,14 @@ CHECK_NAMES := scan_shift x_check bist_netlist power_ratio gated_flops outline t
 # Every script runs, and the target fails if any of them failed
 checks:
 	@status=0; \
-	scripts/scan_shift.sh   $(FINAL_NETLIST)                         || status=1; \
+	scripts/scan_shift.sh   $(CHECKS_NETLIST)                         || status=1; \
 	scripts/x_check.sh                                               || status=1; \
-	scripts/bist_netlist.sh $(FINAL_NETLIST)                         || status=1; \
-	scripts/power_ratio.sh  $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_SPEF) || status=1; \
-	scripts/gated_flops.sh  $(FINAL_NETLIST)                         || status=1; \
-	scripts/outline.sh      $(FINAL_ODB)                             || status=1; \
-	$(PYTHON_EXE) scripts/tm2.py $(FINAL_GDS)                        || status=1; \
-	scripts/clock_slew.sh   constraints/cmc.sdc $(FINAL_ODB) $(FINAL_SPEF) || status=1; \
+	scripts/bist_netlist.sh $(CHECKS_NETLIST)                         || status=1; \
+	scripts/power_ratio.sh  $(CHECKS_ODB) $(CHECKS_NETLIST) $(CHECKS_SPEF) || status=1; \
+	scripts/gated_flops.sh  $(CHECKS_NETLIST)                         || status=1; \
+	scripts/outline.sh      $(CHECKS_ODB)                             || status=1; \
+	$(PYTHON_EXE) scripts/tm2.py $(CHECKS_GDS)                        || status=1; \
+	scripts/clock_slew.sh   constraints/cmc.sdc $(CHECKS_ODB) $(CHECKS_SPEF) || status=1; \
 	exit $$status
 
 # =============================================================================

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 set -u
 
-results=build/flow/results/ihp-sg13g2/cmc/base
+results=build/flow/results/ihp-sg13g2/cmc/eco
 sdc=${1:-constraints/cmc.sdc}
 odb=${2:-$results/6_final.odb}
 parasitics=${3:-$results/6_final.spef}

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 set -u
 
-results=build/flow/results/ihp-sg13g2/cmc/base
+results=build/flow/results/ihp-sg13g2/cmc/eco
 netlist=${1:-$results/6_final.v}
 work=${2:-build/checks/gated_flops}
 scripts=$(dirname "$0")

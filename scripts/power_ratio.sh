@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 set -u
 
-results=build/flow/results/ihp-sg13g2/cmc/base
+results=build/flow/results/ihp-sg13g2/cmc/eco
 odb=${1:-$results/6_final.odb}
 # The netlist must be written from the database, so that dumped names match
 netlist=${2:-$results/6_final.v}

@@ -6,7 +6,7 @@ import sys
 
 import klayout.db as db
 
-RESULTS = "build/flow/results/ihp-sg13g2/cmc/base"
+RESULTS = "build/flow/results/ihp-sg13g2/cmc/eco"
 SPACE_UM = 5.0
 WIDE_UM = 5.0
 RUN_UM = 50.0
