@@ -196,9 +196,11 @@ ci-flow:
 # Every result from a clean checkout: the flow to GDS, the repair round on
 # the routed database, the whole sign-off run, the project's own checks and
 # a row of the run table. Each part runs even when an earlier one fails; the
-# exit status counts them all.
+# exit status counts them all. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
 signoff: eco
-	signoff run signoff/cmc.toml; echo $$? > build/signoff_status
+	signoff run signoff/cmc.toml $(SIGNOFF_ARGS); echo $$? > build/signoff_status
 	$(MAKE) --no-print-directory checks; echo $$? > build/checks_status
 	python3 scripts/run_row.py build/signoff/cmc/report.json \
 	  $(FLOW_BUILD)/logs/ihp-sg13g2/cmc/base/5_1_grt.log $$(git rev-parse --short HEAD) \

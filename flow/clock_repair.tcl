@@ -17,9 +17,10 @@
 # and 1.7 times below a clock-gating cell, so the limit here is taken at the
 # slow corner: 150 ps there leaves margin on every kind of driver.
 
-set clock_slew_max  0.150
-set clock_wire_max  400.0
-set clock_buffer    sg13g2_buf_16
+# The flow sources its hooks inside a procedure, so the settings are global
+set ::clock_slew_max 0.150
+set ::clock_wire_max 400.0
+set ::clock_buffer   sg13g2_buf_16
 
 proc clock_pin_slew {pin_name} {
   set pin [sta::find_pin $pin_name]
