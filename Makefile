@@ -112,6 +112,12 @@ $(ECO_FINAL_GDS): $(FINAL_ODB) $(FINAL_GDS) flow/eco.tcl
 .PHONY: eco
 eco: $(ECO_FINAL_GDS)
 
+# The layout picture of the final database, committed as runs/layout.png
+.PHONY: picture
+picture: $(ECO_FINAL_GDS)
+	ODB=$(ECO_FINAL_ODB) BOXES=$(PROJECT_DIR)/build/layout_boxes.csv $(OPENROAD) scripts/layout_dump.tcl
+	klayout -zz -rd boxes=$(PROJECT_DIR)/build/layout_boxes.csv -rd png=runs/layout.png -r scripts/layout_png.py
+
 # =============================================================================
 # Hand-off views
 # =============================================================================

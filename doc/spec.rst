@@ -1140,3 +1140,22 @@ for 1,200 cycles, and the stimulus has left no trace open.
 The access counts need the wrapper level, so they are not checked on a
 netlist that has lost it.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7975428. The changes that the reports of the
+first full pass called for are in it:
+
+- the gains divider selects the borrow of each step and the reference sum
+  takes its own copy of the beat (9838a4c), which shortened the two RTL
+  paths that the repair round of run 07 could not close;
+- a lane holds only the upper bits of its last channel index (7975428),
+  since the lowest bit was always 1 and the rtl comparison of run 08 could
+  not match the constant that synthesis made of it.
+
+After the freeze, an RTL change needs a reason from a report, a review case
+or a failing test, and its commit message names that reason. Changes to the
+synthesis script, constraints and flow are not RTL changes; the synthesis
+script keeps the histogram collars' registers and the lane enable flops
+apart (run 09).
