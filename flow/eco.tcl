@@ -32,6 +32,61 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Nets that break a slew or capacitance limit by the extracted parasitics
+# after repair_design. The resizer judges its repairs on estimated wires,
+# which read these long nets from weak drivers at well under half their
+# extracted slew (run 09: 3.26 ns extracted on a divider operand's D pin,
+# limit 2.51), so it leaves them. Each gets a strong driver: a buffer driver
+# is resized to buf_8, any other standard cell gets a buf_8 right after it.
+proc limit_nets {} {
+  set report $::env(REPORTS_DIR)/6_0_eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  close $handle
+  return $nets
+}
+
+proc drive_limit_nets {round} {
+  set block  [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized 0
+  set added 0
+  dict for {name net} [limit_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match sg13g2_buf_* $master]} {
+      if {$master in {sg13g2_buf_8 sg13g2_buf_16}} continue
+      $inst swapMaster $strong
+      incr resized
+      continue
+    }
+    set buffer [odb::dbInst_create $block $strong eco_drive_${round}_$added]
+    set inner  [odb::dbNet_create $block eco_drive_${round}_${added}_net]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 966 "round $round: $resized buffer drivers resized, $added drivers buffered on nets over a slew or capacitance limit"
+}
+
 set start_time [clock seconds]
 
 remove_fillers
@@ -90,6 +145,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Timing repair can undo some of the electrical repair
   repair_design -slew_margin 20 -cap_margin 10 -verbose
+  drive_limit_nets $round
 
   # Nets over the fanout limit
   # Clock nets and some rebuffered nets can keep 9 to 15 loads.
