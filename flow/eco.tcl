@@ -87,6 +87,91 @@ proc drive_limit_nets {round} {
   utl::info FLW 966 "round $round: $resized buffer drivers resized, $added drivers buffered on nets over a slew or capacitance limit"
 }
 
+# Register clock pins over the clock-pin slew bar, by the extracted
+# parasitics. The bar is 150 ps at typical; the slow corner reads about 1.25
+# times that below a buffer, so 160 ps at slow is taken here. In run 09 the
+# misses were leaf nets of the tree whose sinks lie on both sides of a
+# histogram macro, up to 490 um apart, driven from the band above it. Such a
+# net is split along its longer spread: the far half goes to a copy of the
+# leaf buffer, fed from the same net so that both halves keep their depth,
+# and each buffer stands at the centre of its half. Where the feeding net
+# has no room under the fanout limit, the buffer only moves to its loads.
+set ::clock_pin_slew_max 0.160
+
+proc split_clock_leaves {round} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set pin [sta::find_pin [$inst getName]/CLK]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::clock_pin_slew_max} {
+      set net [$clk getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set split 0
+  set moved 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      utl::info FLW 967 "round $round: clock net $name is driven by [[$buffer getMaster] getName], left as it is"
+      continue
+    }
+    set feed [[$buffer findITerm A] getNet]
+    set feed_loads 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal]} { incr feed_loads }
+    }
+    set keyed {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend keyed [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set by_x [lsort -integer -index 1 $keyed]
+    set by_y [lsort -integer -index 2 $keyed]
+    set spread_x [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set spread_y [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    set sorted [expr {$spread_x >= $spread_y ? $by_x : $by_y}]
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    if {$feed_loads < 8 && [llength $sorted] > 1} {
+      set near [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+      set far  [lrange $sorted [expr {[llength $sorted] / 2}] end]
+      set copy [odb::dbInst_create $block [$buffer getMaster] eco_clk_${round}_$split]
+      set copy_net [odb::dbNet_create $block eco_clk_${round}_${split}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $feed
+      [$copy findITerm X] connect $copy_net
+      set sx 0; set sy 0
+      foreach entry $far {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sx $x; incr sy $y
+      }
+      $copy setLocation [expr {$sx / [llength $far] - $width / 2}] [expr {$sy / [llength $far] - $height / 2}]
+      $copy setPlacementStatus PLACED
+      incr split
+    } else {
+      set near $sorted
+    }
+    set sx 0; set sy 0
+    foreach entry $near {
+      lassign $entry iterm x y
+      incr sx $x; incr sy $y
+    }
+    $buffer setLocation [expr {$sx / [llength $near] - $width / 2}] [expr {$sy / [llength $near] - $height / 2}]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 968 "round $round: [dict size $nets] clock nets over $::clock_pin_slew_max ns at slow, $split split, $moved leaf buffers moved to their loads"
+}
+
 set start_time [clock seconds]
 
 remove_fillers
@@ -133,6 +218,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
+  split_clock_leaves $round
 
   # Estimated wires read short against extracted ones, so the repair keeps
   # margins
@@ -217,13 +303,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   report_state "round $round repaired, estimated wires"
 
-  # Only new and resized cells move. The rest are locked around the placer.
+  # Only new, resized and moved cells move. The rest are locked around the
+  # placer.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placement $name]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {[lindex [dict get $placement $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lrange [dict get $placement $name] 1 2] ne [$inst getLocation]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
