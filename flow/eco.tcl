@@ -218,7 +218,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
-  split_clock_leaves $round
 
   # Estimated wires read short against extracted ones, so the repair keeps
   # margins
@@ -232,6 +231,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Timing repair can undo some of the electrical repair
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   drive_limit_nets $round
+
+  # Edits made through the database come last: the resizer stops on them
+  # (EST-0104) if it runs after them in the same incremental session
+  split_clock_leaves $round
 
   # Nets over the fanout limit
   # Clock nets and some rebuffered nets can keep 9 to 15 loads.
