@@ -172,6 +172,102 @@ proc split_clock_leaves {round} {
   utl::info FLW 968 "round $round: [dict size $nets] clock nets over $::clock_pin_slew_max ns at slow, $split split, $moved leaf buffers moved to their loads"
 }
 
+# Gated branches that run late. Sign-off holds the registers on port paths
+# within 500 ps of the mean register arrival; in run 09 the input capture
+# registers under one clock-gating cell came 0.56 ns after it at slow. The
+# clock pin of each non-root gating cell above a port-path register that
+# arrives more than gate_late_max after the mean climbs its branch, one buffer a level (about
+# 0.12 ns), as far as the fanout limit of 8 allows, like the macro clock
+# pins of the tree stage. Arrivals come from the extracted parasitics; the
+# mean is over the registers of clk, which all port budgets of the block use.
+set ::gate_late_max 0.35
+
+proc climb_late_gates {} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  set late {}
+  foreach register [all_registers -clock clk -edge_triggered] {
+    set pin [sta::find_pin [get_full_name $register]/CLK]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+    lappend late [list [sta::sta_to_db_inst $register] $arrival [get_full_name $register]]
+  }
+  set mean [expr {$sum / $count}]
+
+  # Registers on the port paths of clk
+  set port_registers {}
+  set inputs  [get_ports {dmd_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set outputs [get_ports {frm_* bist_done bist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  foreach path [find_timing_paths -from $inputs -group_path_count 1000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+
+  # The nearest gating cell above each late register on a port path
+  set gates {}
+  foreach entry $late {
+    lassign $entry inst arrival name
+    if {$arrival <= $mean + $::gate_late_max} continue
+    if {![dict exists $port_registers $name]} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1"} {
+        if {![string match u_gate_* [$cell getName]]} {
+          set worst [expr {[dict exists $gates [$cell getName]] ? [lindex [dict get $gates [$cell getName]] 1] : 0.0}]
+          dict set gates [$cell getName] [list $cell [expr {max($worst, $arrival)}]]
+        }
+        break
+      }
+      if {![string match sg13g2_buf_* $master]} break
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+
+  set climbed 0
+  dict for {name entry} $gates {
+    lassign $entry gate worst
+    set levels [expr {int(ceil(($worst - $mean - 0.25) / 0.12))}]
+    set clk [$gate findITerm CLK]
+    for {set level 0} {$level < $levels} {incr level} {
+      set net [$clk getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+      set upper [[$buffer findITerm A] getNet]
+      set loads 0
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads >= 8} break
+      $clk disconnect
+      $clk connect $upper
+      set remaining 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr remaining }
+      }
+      if {$remaining == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      incr climbed
+    }
+    utl::info FLW 969 [format "%s: registers up to %.3f ns against a mean of %.3f ns, clock pin up %d of %d levels" \
+      $name $worst $mean $level $levels]
+  }
+  return $climbed
+}
+
 set start_time [clock seconds]
 
 remove_fillers
@@ -187,6 +283,13 @@ source $::env(FASTROUTE_TCL)
 set rounds 2
 set spef $::env(ECO_SPEF)
 define_process_corner -ext_model_index 0 X
+# Late gated branches, on the extraction of the routed database, ahead of
+# the rounds, whose repairs then see the new arrivals
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+climb_late_gates
+
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} {
     set spef $::env(RESULTS_DIR)/6_0_eco_round[expr {$round - 1}].spef
