@@ -58,7 +58,13 @@ FINAL_GDS = $(RESULTS)/6_final.gds
 FLOOR_ODB = $(RESULTS)/2_floorplan.odb
 PLACE_ODB = $(RESULTS)/3_place.odb
 
-$(FLOOR_ODB): $(RESULTS)/1_synth.odb flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl \
+SYNTH_ODB = $(RESULTS)/1_synth.odb
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(SYNTH_ODB): $(RTL_SOURCES) design.json flow/synth.tcl flow/config.mk constraints/cmc.sdc
+	$(ORFS) synth
+
+$(FLOOR_ODB): $(SYNTH_ODB) flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl \
               flow/make_tracks.tcl flow/scan_replace.tcl
 	$(ORFS) do-floorplan
 
