@@ -74,12 +74,20 @@ proc drive_limit_nets {round} {
       incr resized
       continue
     }
+    # The driver keeps its net, whose name may name a register or a
+    # crossing, and the loads move to the buffer's
     set buffer [odb::dbInst_create $block $strong eco_drive_${round}_$added]
-    set inner  [odb::dbNet_create $block eco_drive_${round}_${added}_net]
-    $driver disconnect
-    $driver connect $inner
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
+    set outer  [odb::dbNet_create $block eco_drive_${round}_${added}_net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $outer
+    }
+    foreach bterm [$net getBTerms] {
+      utl::warn FLW 962 "net $name drives port [$bterm getName] and keeps it"
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outer
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     incr added
@@ -252,6 +260,8 @@ proc climb_late_gates {} {
       if {$loads >= 8} break
       $clk disconnect
       $clk connect $upper
+      dict set ::climbed_nets [$net getName] 1
+      dict set ::climbed_nets [$upper getName] 1
       set remaining 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { incr remaining }
@@ -284,7 +294,17 @@ set rounds 2
 set spef $::env(ECO_SPEF)
 define_process_corner -ext_model_index 0 X
 # Late gated branches, on the extraction of the routed database, ahead of
-# the rounds, whose repairs then see the new arrivals
+# the rounds, whose repairs then see the new arrivals. The nets that they
+# rewire are routed again in the first round.
+set ::climbed_nets {}
+
+# Sign-off's slow corner reads net capacitance 1.12 times the extraction's
+# nominal value, so in run 09 nets that this round left at 2.4 ns and
+# 290 fF came out over Liberty's 2.51 ns and 300 fF. The repairs here work
+# to tighter limits; these stand in the session's constraints only, and
+# the written SDC of the round is not read by sign-off.
+set_max_transition 2.2 [current_design]
+set_max_capacitance 0.26 [current_design]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -326,7 +346,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # margins
   repair_design -slew_margin 20 -cap_margin 10 -verbose
 
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 
   # The margin covers the estimated wires of the new buffers
   repair_timing -hold -hold_margin 0.08 -verbose
@@ -446,6 +466,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set name [$net getName]
     if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
       dict set touched $name $net
+    }
+  }
+  if {$round == 1} {
+    foreach name [dict keys $::climbed_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { dict set touched $name $net }
     }
   }
   set destroyed 0
