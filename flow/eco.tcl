@@ -37,7 +37,9 @@ proc net_pins {net} {
 # which read these long nets from weak drivers at well under half their
 # extracted slew (run 09: 3.26 ns extracted on a divider operand's D pin,
 # limit 2.51), so it leaves them. Each gets a strong driver: a buffer driver
-# is resized to buf_8, any other standard cell gets a buf_8 right after it.
+# is resized to buf_8, and any other driver, a macro output too, gets a
+# buf_8 right after it; a net over a macro input's limit gets the buf_8
+# beside its loads.
 proc limit_nets {} {
   set report $::env(REPORTS_DIR)/6_0_eco_limits.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
@@ -51,7 +53,13 @@ proc limit_nets {} {
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    dict set nets [$net getName] $net
+    # A macro input over its limit (0.6 ns at slow) wants the buffer at the
+    # end of the wire, next to the macro
+    set far [expr {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]}]
+    if {[dict exists $nets [$net getName]]} {
+      set far [expr {$far || [lindex [dict get $nets [$net getName]] 1]}]
+    }
+    dict set nets [$net getName] [list $net $far]
   }
   close $handle
   return $nets
@@ -62,17 +70,33 @@ proc drive_limit_nets {round} {
   set strong [[ord::get_db] findMaster sg13g2_buf_8]
   set resized 0
   set added 0
-  dict for {name net} [limit_nets] {
+  dict for {name entry} [limit_nets] {
+    lassign $entry net far
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[string match sg13g2_buf_* $master]} {
+    if {!$far && [string match sg13g2_buf_* $master]} {
       if {$master in {sg13g2_buf_8 sg13g2_buf_16}} continue
       $inst swapMaster $strong
       incr resized
       continue
+    }
+    # The buffer stands at the driver's pin, or at the centre of the loads
+    # where a macro input is over its limit
+    if {$far} {
+      set sx 0; set sy 0; set count 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+      set location [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    } else {
+      set box [$driver getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     # The driver keeps its net, whose name may name a register or a
     # crossing, and the loads move to the buffer's
@@ -88,7 +112,7 @@ proc drive_limit_nets {round} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $outer
-    $buffer setLocation {*}[$inst getLocation]
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     incr added
   }
@@ -97,14 +121,15 @@ proc drive_limit_nets {round} {
 
 # Register clock pins over the clock-pin slew bar, by the extracted
 # parasitics. The bar is 150 ps at typical; the slow corner reads about 1.25
-# times that below a buffer, so 160 ps at slow is taken here. In run 09 the
+# times that below a buffer, and sign-off's extraction a little more than
+# the flow's, so 140 ps at slow is taken here. In run 09 the
 # misses were leaf nets of the tree whose sinks lie on both sides of a
 # histogram macro, up to 490 um apart, driven from the band above it. Such a
 # net is split along its longer spread: the far half goes to a copy of the
 # leaf buffer, fed from the same net so that both halves keep their depth,
 # and each buffer stands at the centre of its half. Where the feeding net
 # has no room under the fanout limit, the buffer only moves to its loads.
-set ::clock_pin_slew_max 0.160
+set ::clock_pin_slew_max 0.140
 
 proc split_clock_leaves {round} {
   set block [ord::get_db_block]
@@ -302,7 +327,8 @@ set ::climbed_nets {}
 # nominal value, so in run 09 nets that this round left at 2.4 ns and
 # 290 fF came out over Liberty's 2.51 ns and 300 fF. The repairs here work
 # to tighter limits; these stand in the session's constraints only, and
-# the written SDC of the round is not read by sign-off.
+# the written SDC of the round is not read by sign-off. The setup margin
+# stays at 0.2 ns (see below).
 set_max_transition 2.2 [current_design]
 set_max_capacitance 0.26 [current_design]
 foreach corner $::env(CORNERS) {
@@ -346,7 +372,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # margins
   repair_design -slew_margin 20 -cap_margin 10 -verbose
 
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+  # A margin of 0.3 ns strung 36 rebuffers on one lane path in run 09
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 
   # The margin covers the estimated wires of the new buffers
   repair_timing -hold -hold_margin 0.08 -verbose
