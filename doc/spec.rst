@@ -889,8 +889,19 @@ the clearance north of the histogram macros, with the four root gates beside
 it and their enable flops next to them. The tree of each gated region starts
 at its root gate, and each half's tree reaches its macros from the center.
 ``ring_clk`` enters on the west edge and serves only the ring node, the
-register file and the ring side of the crossings at the west end. The timing
-modes are these.
+register file and the ring side of the crossings at the west end.
+
+Three steps after the tree builder hold the clock-pin slew and port-path
+bars. Last in the tree stage, every leaf gating cell or leaf buffer whose
+register clock pins read over 150 ps at slow moves to the centre of its
+loads, with a repeater on a feed longer than 400 um. In the repair round on
+the routed database, a leaf net still over 140 ps at slow by extraction is
+split along its longer spread between its buffer and a copy of it on the
+same feed, and the clock pin of each leaf gating cell above a port-path
+register that arrives more than 0.35 ns after the mean register arrival
+moves up its branch, within the fanout limit of 8.
+
+The timing modes are these.
 
 .. list-table::
    :header-rows: 1

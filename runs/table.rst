@@ -81,10 +81,30 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 783,752
+   * - 09 a: repair round as the final layout
+     - 7975428 (frozen)
+     - sign-off
+     - -0.120
+     - -0.120
+     - met
+     - 0
+     - 0
+     - not read
+   * - 10 make signoff from a clean checkout
+     - 7975428 (frozen), flow de107bd
+     - sign-off
+     - -0.134
+     - -0.163
+     - 0.051
+     - 0
+     - 0
+     - 799,056
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
-after a ring reset; run 08 used the RTL of commit cf89072. Run 06 itself was made with the configuration of commit
+after a ring reset; run 08 used the RTL of commit cf89072, and runs 09 and
+10 the frozen RTL of commit 7975428. Run 09 lists only its first pass of the
+repair round; its other passes are in its record. Run 06 itself was made with the configuration of commit
 3169433. Run 04 checked the sources only (bench, coverage, mutants) and has no
 layout figures. Runs 05 F1 and M1 were timed by an OpenROAD session on the
 flow's extraction with both corners loaded; run 06 by the sign-off command,

@@ -14,71 +14,83 @@ and an RTL memory test drives the BIST ports of the fourteen SRAM macros.
 ![Routed layout of cmc, coloured by unit: lane 0 blue, lane 1 green,
 histograms orange, clock tree yellow, other logic grey, macros dark grey](runs/layout.png)
 
-The picture is the routed database of run 08 (4,924.8 x 1,001.7 um die), made
-by scripts/layout_dump.tcl and scripts/layout_png.py.
+The picture is the final database of run 10 (4,924.8 x 1,001.7 um die),
+after the repair round, made by `make picture` (scripts/layout_dump.tcl and
+scripts/layout_png.py).
 
-**The design is not signed off.** The last whole sign-off run (run 08) ended
-`SIGNOFF FAIL` with 25 checks passed and slack, electrical, clocks and rtl
-failed; every miss is listed in signoff/pending with its figure. RTL freeze
-has not been declared.
+**The design is not signed off.** The last whole sign-off run (run 10,
+`make signoff` from a clean checkout of commit de107bd) ended `SIGNOFF FAIL`
+with 25 checks passed. Open: setup slack on 3 endpoints (-0.134 ns), one
+register clock pin at 160.6 ps against 150 ps, and slew on 4 macro data
+inputs and load on one macro output; every miss is listed in
+signoff/pending with its figure. The one failed check, rtl, failed only on
+its pending row, which that run left with nothing to hold and which is now
+removed; the RTL comparison itself passed. **RTL freeze is declared at
+commit 7975428** (see the specification, section RTL freeze).
 
 ## Targets and measured figures
 
 The table below holds each target of the specification against the latest
-measured figure and the run that made it. Runs are recorded in runs/. Figures
-marked 08 come from the whole sign-off run on commit cf89072; the bench and
-mutant figures come from the sign-off source checks of the same RTL.
+measured figure and the run that made it. Runs are recorded in runs/.
+Figures marked 10 come from run 10, the whole sign-off run on the frozen
+RTL (commit 7975428) with the flow of commit de107bd, and from the
+project's own scripts on its layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | -0.090 ns on 1 endpoint (func, bist) | 08 |
-| Hold at every corner, uncertainty 50 ps | slack >= 0 | -0.093 ns (slow), -0.071 ns (fast), scan inputs | 08 |
-| Placed WNS at slow, func and bist | within 5% (-0.42 ns) | -0.32 ns | 02 |
-| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 08 (`test=workload`) |
-| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 08 |
-| Full traces checked against the model | >= 3 | 5 | 08 |
+| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | -0.134 ns on 3 endpoints (func, bist) | 10 |
+| Hold at every corner, uncertainty 50 ps | slack >= 0 | 0.051 ns (fast) | 10 |
+| Placed WNS at slow, func and bist | within 5% (-0.42 ns) | 0.00 ns | 09 |
+| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 10 (`test=workload`) |
+| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 10 |
+| Full traces checked against the model | >= 3 | 5 | 10 |
 | Starting utilization | 52% | 51.9% | 01 |
-| Outline aspect | 5:1 | 4.994:1 | 01 |
-| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.51% (6.12 mV) at 50.32 mW | 08 |
-| Flops behind clock gates | >= 90% | 98.6% (4,893 of 4,961) | 08, scripts/gated_flops.sh |
-| Idle standard-cell power / full load | <= 15% | 11.7% (5.87 of 49.95 mW) | 08, scripts/power_ratio.sh |
-| Quarter load / full load | <= 40% | 35.3% (17.66 mW) | 08, scripts/power_ratio.sh |
+| Outline aspect | 5:1 | 4.994:1 | 10, scripts/outline.sh |
+| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.56% (6.70 mV) at 52.32 mW | 10 |
+| Flops behind clock gates | >= 90% | 96.7% (4,855 of 5,019) | 10, scripts/gated_flops.sh |
+| Idle standard-cell power / full load | <= 15% | 15.2% (7.90 of 51.93 mW), over the limit | 10, scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 38.0% (19.74 mW) | 10, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
-| Clock-pin slew at typical | <= 150 ps | 399 ps on 23 of 4,961 pins | 08 |
-| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,262 after synthesis | 08 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 04, 08 |
-| Coverage, lines / branches | 90% | 99.0% / 98.5% | 04 |
-| TopMetal2 shapes in the block | none | none | 08, scripts/tm2.py |
-| Scan chains shifted on the final netlist | eight | eight (658 x 6, 653, 360 flops) | 08, scripts/scan_shift.sh |
-| Memory test on the final netlist | passes, reports a planted fault | passes; BIST_MAP 0001 with the fault | 08, scripts/bist_netlist.sh |
-| DRC (main rules), LVS | clean | clean | 08 |
+| Clock-pin slew at typical | <= 150 ps | 160.6 ps on 1 of 5,019 pins | 10 |
+| Port-path registers from the mean clock arrival | <= 0.5 ns | 0.332 ns | 10 |
+| Slew and load at every pin | Liberty's limits | 4 macro data inputs (worst 0.669 ns, limit 0.595), 1 macro output (67.1 fF, limit 64) | 10 |
+| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,274 after synthesis | 10 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 10 |
+| Coverage, lines / branches | 90% | 99.1% / 98.5% | 10 |
+| TopMetal2 shapes in the block | none | none | 10, scripts/tm2.py |
+| Scan chains shifted on the final netlist | eight | eight (666 x 6, 663, 360 flops) | 10, scripts/scan_shift.sh |
+| Memory test on the final netlist | passes, reports a planted fault | passes; BIST_MAP 0001 with the fault | 10, scripts/bist_netlist.sh |
+| DRC (main rules), LVS, RTL comparison | clean, equal | clean, equal | 10 |
 
-The power ratios come from the routed netlist of run 08 with the flow's
-extracted parasitics at the typical corner, and the activity of the bench
-runs `test=idle`, `test=quarter` and `test=workload` dumped by Verilator 5.046
-from a copy of the bench with one added statement that works round a
-Verilator fault in SAIF tracing; the script records the windows and the
-files' checksums. All eight of the project's own scripts passed on run 08's
-layout (`make checks`).
+The power ratios come from the final netlist of run 10 with the repair
+round's extracted parasitics at the typical corner, and the activity of the
+bench runs `test=idle`, `test=quarter` and `test=workload` dumped by
+Verilator 5.046 from a copy of the bench with one added statement that works
+round a Verilator fault in SAIF tracing; the script records the windows and
+the files' checksums. Seven of the project's eight scripts passed on run
+10's layout; the power-ratio script failed on idle power, which stands in
+signoff/pending as `idle_power` (run 08's layout read 11.7%).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the bit-exact
-reference model; the RTL of every unit at full size; the self-checking bench
-(nine runs, all passing) with its gating assertions; constraints for the
-three modes; the flow to a routed GDS with no router violation, no antenna,
-clean DRC and LVS and IR drop within its limit; the project's own checks.
+reference model; the RTL of every unit at full size, frozen; the
+self-checking bench (nine runs, all passing) with its gating assertions;
+constraints for the three modes; the flow to a routed GDS with no router
+violation, no antenna, clean DRC and LVS and IR drop within its limit; the
+repair round on the routed database as part of `make signoff`; the RTL
+comparison of the final netlist; hold at every corner; the project's own
+checks except the idle power ratio.
 
-Open, each in signoff/pending: setup slack on one endpoint and hold on the
-scan inputs of the tap collars, slew and capacitance, and clock-pin slew
-below clock gates, none of which had a repair after detailed routing yet (the
-scripted repair `make eco`, run 07, is not yet part of the signed-off path);
-eight registers and five histogram BIST enables that the RTL comparison finds
-different. The gains divider and the reference sum were changed after run 08
-(commit after cf89072) to shorten the two RTL paths that run 07 named; the
-layout has not been rebuilt with them. Lane placement regions are not
-implemented, because the placer diverges with any region beside fourteen
-macros (run 03).
+Open, each in signoff/pending: setup slack on three endpoints, on a path
+that carries a chain of 16 rebuffer cells from the base flow's timing
+repair at global route; one register clock pin 10.6 ps over the
+clock-pin slew bar; slew on four trace-macro data inputs and load on one
+tap-macro output, where the repair round's own extraction reads them under
+the macros' limits and sign-off's slow corner reads capacitance 1.12 times
+that; standard-cell power at idle, 15.2% of full load against 15%, whose
+cause is not analysed. Lane placement regions are not implemented, because the placer
+diverges with any region beside fourteen macros (run 03).
 
 ## Building
 
@@ -94,7 +106,9 @@ built is committed.
 | `make bench` | the nine bench runs on Verilator, with the gating assertions |
 | `make bench-one-lane` | the bench with `LANES = 1` (outside sign-off) |
 | `make gds` | the flow from synthesis to the routed database and GDS |
-| `make signoff` | `make gds`, the whole sign-off run, the project's own checks and a run-table row |
+| `make eco` | the repair round on the routed database, whose results are the final layout |
+| `make signoff` | `make eco`, the whole sign-off run, the project's own checks and a run-table row (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make picture` | runs/layout.png from the final database |
 | `make checks` | the project's own checks on the final layout |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty per corner, SDC per mode |
 
