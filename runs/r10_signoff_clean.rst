@@ -126,7 +126,8 @@ read them under the macros' limits of 0.6 ns and 64 fF.
 What is left, and what the records show about it
 ------------------------------------------------
 
-- The rebuffer chain is the trap that the kit notes describe: removing such
+- The rebuffer chain is a known behaviour of the resizer, which can string
+  dozens of rebuffers along one path and then fail on it: removing such
   chains before the repair round's timing repair is the next change of the
   round; it was not made in this run.
 - The macro-pin misses need the round's tighter limits on macro pins as
