@@ -15,15 +15,16 @@ and an RTL memory test drives the BIST ports of the fourteen SRAM macros.
 histograms orange, clock tree yellow, other logic grey, macros dark grey](runs/layout.png)
 
 The picture is the final database of run 10 (4,924.8 x 1,001.7 um die),
-after the repair round, made by `make picture` (scripts/layout_dump.tcl and
-scripts/layout_png.py).
+after the repair round, made with scripts/layout_dump.tcl and
+scripts/layout_png.py, the recipe of `make picture`.
 
 **The design is not signed off.** The last whole sign-off run (run 10,
 `make signoff` from a clean checkout of commit de107bd) ended `SIGNOFF FAIL`
 with 25 checks passed. Open: setup slack on 3 endpoints (-0.134 ns), one
 register clock pin at 160.6 ps against 150 ps, and slew on 4 macro data
-inputs and load on one macro output; every miss is listed in
-signoff/pending with its figure. The one failed check, rtl, failed only on
+inputs and load on one macro output; of the project's own scripts, the
+power-ratio script failed on idle power (15.2% of full load against 15%).
+Every miss is listed in signoff/pending with its figure. The one failed check, rtl, failed only on
 its pending row, which that run left with nothing to hold and which is now
 removed; the RTL comparison itself passed. **RTL freeze is declared at
 commit 7975428** (see the specification, section RTL freeze).
