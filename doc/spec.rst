@@ -920,7 +920,13 @@ the routed database, a leaf net still over 140 ps at slow by extraction is
 split along its longer spread between its buffer and a copy of it on the
 same feed, and the clock pin of each leaf gating cell above a port-path
 register that arrives more than 0.35 ns after the mean register arrival
-moves up its branch, within the fanout limit of 8.
+moves up its branch, within the fanout limit of 8. A late port-path
+register with no gate that can climb moves instead to the nearest leaf net
+within 200 um that has the same clock source, room under the fanout limit
+and a buffer that arrives at most 0.3 ns after the mean. The repair round
+repeats until its own extraction, which uses sign-off's rules, shows no
+setup, hold, slew, capacitance or fanout miss and no port-path register
+more than 0.45 ns from the mean, with at most five repairs.
 
 The timing modes are these.
 

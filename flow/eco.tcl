@@ -296,11 +296,12 @@ proc split_clock_leaves {round} {
 # mean is over the registers of clk, which all port budgets of the block use.
 set ::gate_late_max 0.35
 
-proc climb_late_gates {} {
-  set block [ord::get_db_block]
+# Clock arrival of every register of clk, their mean, and the registers on
+# the port paths of clk
+proc register_arrivals {} {
   set sum 0.0
   set count 0
-  set late {}
+  set arrivals {}
   foreach register [all_registers -clock clk -edge_triggered] {
     set pin [sta::find_pin [get_full_name $register]/CLK]
     if {$pin eq "" || $pin eq "NULL"} continue
@@ -308,11 +309,9 @@ proc climb_late_gates {} {
     if {$arrival eq ""} continue
     set sum [expr {$sum + $arrival}]
     incr count
-    lappend late [list [sta::sta_to_db_inst $register] $arrival [get_full_name $register]]
+    dict set arrivals [get_full_name $register] [list [sta::sta_to_db_inst $register] $arrival]
   }
-  set mean [expr {$sum / $count}]
 
-  # Registers on the port paths of clk
   set port_registers {}
   set inputs  [get_ports {dmd_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
   set outputs [get_ports {frm_* bist_done bist_fail scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -322,14 +321,117 @@ proc climb_late_gates {} {
   foreach path [find_timing_paths -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
     dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
   }
+  return [list [expr {$sum / $count}] $arrivals $port_registers]
+}
+
+# Port-path registers later than the mean by more than late
+proc late_port_registers {late} {
+  lassign [register_arrivals] mean arrivals port_registers
+  set found {}
+  dict for {name entry} $arrivals {
+    lassign $entry inst arrival
+    if {$arrival > $mean + $late && [dict exists $port_registers $name]} {
+      lappend found [list $inst $arrival $name]
+    }
+  }
+  return [list $mean $found]
+}
+
+# The first driver above a clock net that is not a buffer: a gating cell or
+# the clock port
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+      return "port [lsort $ports]"
+    }
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return [$cell getName] }
+    set net [[$cell findITerm A] getNet]
+  }
+  return none
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# A late port-path register with no gating cell to climb (an ungated branch,
+# or one whose gate cannot climb) moves to the nearest leaf net of the same
+# clock source whose buffer arrives early enough. In run 14 the dmd_valid
+# register hung on a split leaf buffer whose feed crossed a histogram macro
+# and came 0.68 ns after the mean at slow. Only buffers stand between the
+# source and either leaf, so the register keeps its clock.
+set ::rehang_distance_max 200.0
+set ::rehang_arrival_max  0.30
+
+proc rehang_register {inst arrival mean} {
+  set block [ord::get_db_block]
+  set clk [$inst findITerm CLK]
+  set old_net [$clk getNet]
+  set source [clock_source $old_net]
+  if {$source eq "none"} { return 0 }
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance [expr {$::rehang_distance_max * [$block getDbUnitsPerMicron]}]
+  foreach candidate [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$candidate getMaster] getName]]} continue
+    set net [[$candidate findITerm X] getNet]
+    if {$net eq "NULL" || $net eq $old_net || [$net getSigType] ne "CLOCK"} continue
+    if {[input_loads $net] >= 8} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    lassign [$candidate getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance >= $best_distance} continue
+    set driven [get_property [sta::find_pin [$candidate getName]/X] arrival_max_rise]
+    if {$driven eq "" || $driven > $mean + $::rehang_arrival_max} continue
+    if {[clock_source $net] ne $source} continue
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    utl::info FLW 970 [format "%s: %.3f ns against a mean of %.3f ns, no leaf of %s within reach" \
+      [$inst getName] $arrival $mean $source]
+    return 0
+  }
+  $clk disconnect
+  $clk connect $best
+  dict set ::climbed_nets [$old_net getName] 1
+  dict set ::climbed_nets [$best getName] 1
+  if {[input_loads $old_net] == 0} {
+    set driver [$old_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+      if {$feed ne "NULL"} { dict set ::climbed_nets [$feed getName] 1 }
+      odb::dbInst_destroy [$driver getInst]
+    }
+    dict unset ::climbed_nets [$old_net getName]
+    odb::dbNet_destroy $old_net
+  }
+  utl::info FLW 971 [format "%s: %.3f ns against a mean of %.3f ns, moved to leaf net %s" \
+    [$inst getName] $arrival $mean [$best getName]]
+  return 1
+}
+
+proc climb_late_gates {} {
+  lassign [late_port_registers $::gate_late_max] mean late
 
   # The nearest gating cell above each late register on a port path
   set gates {}
+  set ungated {}
   foreach entry $late {
     lassign $entry inst arrival name
-    if {$arrival <= $mean + $::gate_late_max} continue
-    if {![dict exists $port_registers $name]} continue
     set net [[$inst findITerm CLK] getNet]
+    set gate ""
     while {$net ne "NULL"} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
@@ -337,19 +439,25 @@ proc climb_late_gates {} {
       set master [[$cell getMaster] getName]
       if {$master eq "sg13g2_slgcp_1"} {
         if {![string match u_gate_* [$cell getName]]} {
-          set worst [expr {[dict exists $gates [$cell getName]] ? [lindex [dict get $gates [$cell getName]] 1] : 0.0}]
-          dict set gates [$cell getName] [list $cell [expr {max($worst, $arrival)}]]
+          set gate $cell
+          set worst 0.0
+          set registers {}
+          if {[dict exists $gates [$cell getName]]} {
+            lassign [dict get $gates [$cell getName]] gate_cell worst registers
+          }
+          dict set gates [$cell getName] [list $cell [expr {max($worst, $arrival)}] [linsert $registers end $entry]]
         }
         break
       }
       if {![string match sg13g2_buf_* $master]} break
       set net [[$cell findITerm A] getNet]
     }
+    if {$gate eq ""} { lappend ungated $entry }
   }
 
   set climbed 0
   dict for {name entry} $gates {
-    lassign $entry gate worst
+    lassign $entry gate worst registers
     set levels [expr {int(ceil(($worst - $mean - 0.25) / 0.12))}]
     set clk [$gate findITerm CLK]
     for {set level 0} {$level < $levels} {incr level} {
@@ -359,27 +467,29 @@ proc climb_late_gates {} {
       set buffer [$driver getInst]
       if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
       set upper [[$buffer findITerm A] getNet]
-      set loads 0
-      foreach iterm [$upper getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-      }
-      if {$loads >= 8} break
+      if {[input_loads $upper] >= 8} break
       $clk disconnect
       $clk connect $upper
       dict set ::climbed_nets [$net getName] 1
       dict set ::climbed_nets [$upper getName] 1
-      set remaining 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr remaining }
-      }
-      if {$remaining == 0} {
+      if {[input_loads $net] == 0} {
         odb::dbInst_destroy $buffer
+        dict unset ::climbed_nets [$net getName]
         odb::dbNet_destroy $net
       }
       incr climbed
     }
     utl::info FLW 969 [format "%s: registers up to %.3f ns against a mean of %.3f ns, clock pin up %d of %d levels" \
       $name $worst $mean $level $levels]
+    # A gate that cannot climb leaves its registers to a leaf move
+    if {$level == 0} {
+      lappend ungated {*}$registers
+    }
+  }
+
+  foreach entry $ungated {
+    lassign $entry inst arrival name
+    incr climbed [rehang_register $inst $arrival $mean]
   }
   return $climbed
 }
@@ -395,22 +505,38 @@ source $::env(FASTROUTE_TCL)
 # =============================================================================
 
 # Each round after the first repairs on its own extraction, because the new
-# buffers' wires are only estimated in the round that adds them. After two
-# rounds, run 13 still missed setup by 0.68 ns on a net that the second
-# round had resized on estimated wires, so a third round repairs on the
-# second round's extraction.
-set rounds 3
+# buffers' wires are only estimated in the round that adds them. Rounds go
+# on until an extraction shows no miss. Run 14 stopped after a fixed three,
+# and the third round's edits, judged on estimated wires, left a setup miss
+# of 21 ps and three register outputs over 300 fF that only sign-off saw.
+# The flow's extraction is sign-off's (the same rules and via resistance),
+# so a clean extraction here is the stop.
+set rounds_max 5
 set spef $::env(ECO_SPEF)
 define_process_corner -ext_model_index 0 X
-# Late gated branches, on the extraction of the routed database, ahead of
-# the rounds, whose repairs then see the new arrivals. The nets that they
-# rewire are routed again in the first round.
-set ::climbed_nets {}
 
-read_extraction $::env(ECO_SPEF)
-climb_late_gates
+proc misses {} {
+  set found {}
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  if {$setup < 0.01} { lappend found [format "setup %.3f" $setup] }
+  if {$hold < 0.01} { lappend found [format "hold %.3f" $hold] }
+  foreach {check count} [list slew [sta::max_slew_violation_count] \
+                              capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} { lappend found "$check $count" }
+  }
+  # sta::max_fanout_violation_count crashes here (signal 11 in
+  # CheckFanouts), so the report is counted
+  with_output_to_variable text { report_check_types -max_fanout -violators }
+  set count [regexp -all {VIOLATED} $text]
+  if {$count > 0} { lappend found "fanout $count" }
+  # Sign-off's port skew limit is 0.5 ns
+  set late [llength [lindex [late_port_registers 0.45] 1]]
+  if {$late > 0} { lappend found "late port registers $late" }
+  return $found
+}
 
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round 1} {1} {incr round} {
   if {$round > 1} {
     set spef $::env(RESULTS_DIR)/6_0_eco_round[expr {$round - 1}].spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -424,6 +550,33 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   read_extraction $spef
   report_state "round $round extracted"
+
+  set found [misses]
+  if {[llength $found] == 0} {
+    utl::info FLW 972 "round $round: no miss on the extraction, [expr {$round - 1}] rounds of repair"
+    break
+  }
+  if {$round > $rounds_max} {
+    utl::warn FLW 973 "misses left after $rounds_max rounds of repair: [join $found {, }]"
+    break
+  }
+  utl::info FLW 974 "round $round: [join $found {, }]"
+
+  # Late gated branches and late port registers, on the extraction. The
+  # nets that they rewire are routed again in this round.
+  set ::climbed_nets {}
+  set climbed [climb_late_gates]
+  if {$climbed == 0 && [llength $found] == 1 && [string match "late port*" [lindex $found 0]]} {
+    utl::warn FLW 975 "round $round: the late port registers are out of reach of a gate climb or a leaf move"
+    break
+  }
+
+  # The resizer stops (EST-0104) on edits made through the database after
+  # the estimate, so the estimate and the extraction are read again
+  if {$climbed > 0} {
+    estimate_parasitics -placement
+    read_extraction $spef
+  }
 
   # Cells and net pins before the edits
   set placement {}
@@ -580,11 +733,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
       dict set touched $name $net
     }
   }
-  if {$round == 1} {
-    foreach name [dict keys $::climbed_nets] {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} { dict set touched $name $net }
-    }
+  foreach name [dict keys $::climbed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
   }
   set destroyed 0
   dict for {name net} $touched {
