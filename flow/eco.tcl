@@ -609,12 +609,24 @@ for {set round 1} {1} {incr round} {
     remove_buffers {*}$chain
   }
 
-  # The margin covers the estimated wires of the buffers that the repair
-  # adds; a margin of 0.3 ns strung 36 rebuffers on one lane path (run 09)
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  # Timing repair runs only where the extraction misses, so that a round
+  # called for a load or a late register leaves the rest alone. The margin
+  # covers the estimated wires of the buffers that the repair adds; a margin
+  # of 0.3 ns strung 36 rebuffers on one lane path (run 09). Buffering can
+  # stop on a net whose fresh route misses a pin (RSZ-0074 in round 4 of
+  # run 15), and the repair is then made again by sizing alone.
+  set setup_args {-setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose}
+  if {[sta::worst_slack -max] < 0.01} {
+    if {[catch {repair_timing {*}$setup_args} message]} {
+      utl::warn FLW 979 "round $round: setup repair stopped ($message), repeated without buffering"
+      repair_timing {*}$setup_args -skip_buffering
+    }
+  }
 
   # The margin covers the estimated wires of the new buffers
-  repair_timing -hold -hold_margin 0.08 -verbose
+  if {[sta::worst_slack -min] < 0.01} {
+    repair_timing -hold -hold_margin 0.08 -verbose
+  }
 
   # Timing repair can undo some of the electrical repair
   repair_design -slew_margin 20 -cap_margin 10 -verbose
