@@ -515,6 +515,18 @@ set rounds_max 5
 set spef $::env(ECO_SPEF)
 define_process_corner -ext_model_index 0 X
 
+# A resizer command that stops on a net whose fresh route misses a pin
+# (RSZ-0074, round 4 of run 15, in repair_design after hold repair) leaves
+# its finished repairs in place; the round goes on, and the next extraction
+# judges the result
+proc resize {round args} {
+  if {[catch {{*}$args} message]} {
+    utl::warn FLW 979 "round $round: [lindex $args 0] stopped: $message"
+    return 0
+  }
+  return 1
+}
+
 proc misses {} {
   set found {}
   set setup [sta::worst_slack -max]
@@ -598,7 +610,7 @@ for {set round 1} {1} {incr round} {
 
   # Estimated wires read short against extracted ones, so the repair keeps
   # margins
-  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  resize $round repair_design -slew_margin 20 -cap_margin 10 -verbose
 
   # Rebuffer chains go before timing repair, which then buffers those nets
   # afresh. The list is checked, because remove_buffers with no names
@@ -612,24 +624,22 @@ for {set round 1} {1} {incr round} {
   # Timing repair runs only where the extraction misses, so that a round
   # called for a load or a late register leaves the rest alone. The margin
   # covers the estimated wires of the buffers that the repair adds; a margin
-  # of 0.3 ns strung 36 rebuffers on one lane path (run 09). Buffering can
-  # stop on a net whose fresh route misses a pin (RSZ-0074 in round 4 of
-  # run 15), and the repair is then made again by sizing alone.
+  # of 0.3 ns strung 36 rebuffers on one lane path (run 09). A setup repair
+  # that stops is made again by sizing alone.
   set setup_args {-setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose}
   if {[sta::worst_slack -max] < 0.01} {
-    if {[catch {repair_timing {*}$setup_args} message]} {
-      utl::warn FLW 979 "round $round: setup repair stopped ($message), repeated without buffering"
-      repair_timing {*}$setup_args -skip_buffering
+    if {![resize $round repair_timing {*}$setup_args]} {
+      resize $round repair_timing {*}$setup_args -skip_buffering
     }
   }
 
   # The margin covers the estimated wires of the new buffers
   if {[sta::worst_slack -min] < 0.01} {
-    repair_timing -hold -hold_margin 0.08 -verbose
+    resize $round repair_timing -hold -hold_margin 0.08 -verbose
   }
 
   # Timing repair can undo some of the electrical repair
-  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  resize $round repair_design -slew_margin 20 -cap_margin 10 -verbose
   drive_limit_nets $round
 
   # Edits made through the database come last: the resizer stops on them
