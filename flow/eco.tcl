@@ -134,13 +134,44 @@ proc limit_nets {} {
   return $nets
 }
 
+# Macro outputs near their load limit. The kit's SRAM views allow 64 fF on
+# every output. OpenSTA's check reads the load with the rising pin
+# capacitance of the load and passed 63.7 fF, while sign-off read the larger
+# of the two, 64.07 fF (a tap macro's A_DOUT[34] in run 15), so the net's
+# largest load at any corner is held 1% under the limit here.
+set ::macro_output_cap_max [expr {0.99 * 0.064e-12}]
+
+proc macro_output_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || $pin eq "NULL"} continue
+      set sta_net [get_nets -of_objects $pin]
+      set load 0.0
+      foreach scene [sta::scenes] {
+        set load [expr {max($load, [$sta_net capacitance $scene max])}]
+      }
+      if {$load > $::macro_output_cap_max} {
+        dict set nets [$net getName] [list $net 0]
+      }
+    }
+  }
+  return $nets
+}
+
 proc drive_limit_nets {round} {
   set block  [ord::get_db_block]
   set strong [[ord::get_db] findMaster sg13g2_buf_8]
   set resized 0
   set added 0
   set ::macro_clock_nets {}
-  set nets [limit_nets]
+  set nets [dict merge [macro_output_nets] [limit_nets]]
   dict for {name net} $::macro_clock_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -542,14 +573,31 @@ proc misses {} {
   with_output_to_variable text { report_check_types -max_fanout -violators }
   set count [regexp -all {VIOLATED} $text]
   if {$count > 0} { lappend found "fanout $count" }
+  set macro_loads [dict size [macro_output_nets]]
+  if {$macro_loads > 0} { lappend found "macro output load $macro_loads" }
   # Sign-off's port skew limit is 0.5 ns
   set late [llength [lindex [late_port_registers 0.45] 1]]
   if {$late > 0} { lappend found "late port registers $late" }
   return $found
 }
 
+# The routed result of each round is filled and written before its
+# extraction, because extract_parasitics drops the wires' patches: run 15's
+# first sign-off found 9,883 Min_Area violations on Metal2 to Metal4 in a
+# database written after the last extraction. The file of the round that
+# stops is the result.
+proc write_result {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  remove_fillers
+}
+
 for {set round 1} {1} {incr round} {
   if {$round > 1} {
+    write_result
     set spef $::env(RESULTS_DIR)/6_0_eco_round[expr {$round - 1}].spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
@@ -789,15 +837,13 @@ for {set round 1} {1} {incr round} {
 # Fill and write
 # =============================================================================
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# A stop in the first round leaves the routed database as it was read
+if {$round == 1} {
+  write_result
+}
 
 set cells_after 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller]} { incr cells_after }
 }
 utl::info FLW 965 "cells [expr {$cells_after - $cells_before}] added, [expr {[clock seconds] - $start_time}] s"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
