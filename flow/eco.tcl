@@ -22,13 +22,10 @@ proc report_state {when} {
 }
 
 # One nominal extraction, read at each corner with sign-off's spread on
-# capacitance (max at slow, min at fast). The slow corner reads 1% above
-# sign-off's 1.12, because OpenSTA's load check takes the smaller of the
-# loads' rise and fall pin capacitance and sign-off the larger: in run 15 a
-# register output that passed here read 300.5 fF at sign-off (limit 300).
+# capacitance (max at slow, min at fast)
 proc read_extraction {spef} {
   foreach corner $::env(CORNERS) {
-    set scale [dict get {slow 1.1312 fast 0.88} $corner]
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
     set handle [open $spef]
     set text [read $handle]
     close $handle
