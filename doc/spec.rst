@@ -764,10 +764,10 @@ clocked, and the register file writes through gates.
 
 Yosys ``clockgate`` with ``sg13g2_slgcp_1`` gates every register bank with an
 enable, and at least 90% of flops must sit behind a gate. On the final
-netlist of run 14, 4,861 of the 5,025 flops (96.7%) sit behind a gate. The
+netlist of run 15, 4,861 of the 5,025 flops (96.7%) sit behind a gate. The
 bench's idle, quarter and workload runs on that netlist put idle
-standard-cell power at 11.4% and quarter-load power at 34.5% of full load
-(4.77 and 14.37 of 41.63 mW at typical, run 14).
+standard-cell power at 11.3% and quarter-load power at 34.4% of full load
+(4.73 and 14.34 of 41.59 mW at typical, run 15).
 
 ----------------------
 Floorplan and clocking
@@ -1015,8 +1015,8 @@ net at those six points.
 
 The static IR limit is 2% per rail at 1.25 times full-load power. The
 workload run is full load, so the limit at its power is 2% / 1.25 = 1.6%,
-19.2 mV at 1.2 V. In run 14 sign-off measured 5.60 mV (0.466%) on VDD and
-5.48 mV (0.457%) on VSS at the workload's power of 43.28 mW, which is 29% of
+19.2 mV at 1.2 V. In run 15 sign-off measured 5.58 mV (0.465%) on VDD and
+5.46 mV (0.455%) on VSS at the workload's power of 43.24 mW, which is 29% of
 that limit.
 
 ----
@@ -1028,7 +1028,7 @@ Every flop is on a scan chain. Eight chains are stitched by placement, chains
 ``scan_in[i]`` and ``scan_out[i]``. Both clocks shift at 25 MHz. Clock gates
 take ``scan_en`` on their test enable, and ``test_mode`` selects the raw
 reset past each synchronizer. The chain lengths are set by scan insertion.
-On the final netlist of run 14, chains 0 to 5 hold 667 flops each, chain 6
+On the final netlist of run 15, chains 0 to 5 hold 667 flops each, chain 6
 holds 663 and chain 7 holds 360 (5,025 in all). ``scan_out`` is tied to 0 in
 the RTL, because the chains exist only after the flow stitches them.
 
