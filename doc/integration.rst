@@ -22,13 +22,15 @@ the band between the rows, which holds about 34,000 standard cells.
 The ports and registers are specified in the Kurashiki-CMC interface
 document, and the operation in the Kurashiki-CMC specification.
 
-The block is not signed off. Its figures come from run 14, the closing run.
-That run was a ``make signoff`` on 8 threads from a clean checkout of commit
-74e8970, with no stage restarted and no commit taken during it. Sign-off
-ended SIGNOFF OPEN, with 26 checks passed and the slack, clocks and
-electrical checks open. Each measured figure stands in a table whose heading
-names the run, so that a later run can replace it cell by cell. Section
-`Open items`_ lists what run 14 left open.
+The block is not signed off. Its figures come from run 15, the closing run.
+That run was a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads with the
+flow of commit e48fbec, which the current flow equals. Its clone was made at
+commit a417d25 for the base flow and fast-forwarded to e48fbec before the
+repair round. No input of the base flow differs between the two commits.
+Sign-off ended SIGNOFF FAIL, with 28 checks passed and the electrical check
+failed on the load of one register output. Each measured figure stands in a
+table whose heading names the run, so that a later run can replace it cell
+by cell. Section `Open items`_ lists what run 15 left open.
 
 -------
 Outline
@@ -36,16 +38,16 @@ Outline
 
 The origin is the south-west corner of the die, and north is the long edge
 toward the demodulator. The boxes below were read from the final database
-of run 14.
+of run 15. They are the same as in run 14.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Box
-     - Lower left, run 14 (um)
-     - Upper right, run 14 (um)
-     - Size, run 14 (um)
+     - Lower left, run 15 (um)
+     - Upper right, run 15 (um)
+     - Size, run 15 (um)
    * - die
      - 0.00, 0.00
      - 4,924.80, 1,001.70
@@ -107,7 +109,7 @@ routes over the block on TopMetal2 only.
      - supply straps, which are the block's supply pins
      - none, apart from the TopVia2 cuts of the taps
    * - TopMetal2
-     - none (0 shapes in run 14)
+     - none (0 shapes in run 15)
      - supply rails and routes, under rule TM2.bR
 
 ----
@@ -118,7 +120,7 @@ The 112 signal pins lie on the north, south and west edges, grouped by
 interface as summarized below. The east edge has no pin. Each pin is a
 rectangle 0.20 um wide that reaches 0.72 um into the die from its edge.
 Positions are pin centers, along the edge from the origin, read from the
-final database of run 14. They are the same as in run 13. The abstract LEF
+final database of run 15. They are the same as in run 14. The abstract LEF
 of the hand-off views is written from the same database.
 
 .. list-table::
@@ -129,7 +131,7 @@ of the hand-off views is written from the same database.
      - Pins
      - Edge
      - Layer
-     - Span along the edge, run 14 (um)
+     - Span along the edge, run 15 (um)
    * - main clock and reset
      - 2
      - north
@@ -169,7 +171,7 @@ them as the tables below give them.
 The main clock and reset are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 14 (um)
+Pin                   Direction  x, run 15 (um)
 ====================  =========  ==================
 ``clk``               in         2,464.80
 ``rst_n``             in         2,460.96
@@ -178,7 +180,7 @@ Pin                   Direction  x, run 14 (um)
 The demodulator pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 14 (um)
+Pin                   Direction  x, run 15 (um)
 ====================  =========  ==================
 ``dmd_valid``         in         2,460.00
 ``dmd_sot``           in         2,459.04
@@ -219,7 +221,7 @@ Pin                   Direction  x, run 14 (um)
 The framer pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 14 (um)
+Pin                   Direction  x, run 15 (um)
 ====================  =========  ==================
 ``frm_valid``         out        2,452.32
 ``frm_sot``           out        2,447.52
@@ -260,7 +262,7 @@ Pin                   Direction  x, run 14 (um)
 The ring pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 14 (um)
+Pin                   Direction  y, run 15 (um)
 ====================  =========  ==================
 ``ring_clk``          in         533.82
 ``ring_rst_n``        in         520.38
@@ -287,7 +289,7 @@ Pin                   Direction  y, run 14 (um)
 The scan and test-mode pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 14 (um)
+Pin                   Direction  y, run 15 (um)
 ====================  =========  ==================
 ``scan_en``           in         776.58
 ``test_mode``         in         519.54
@@ -312,7 +314,7 @@ Pin                   Direction  y, run 14 (um)
 The memory-test pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 14 (um)
+Pin                   Direction  y, run 15 (um)
 ====================  =========  ==================
 ``bist_en``           in         253.26
 ``bist_start``        in         323.82
@@ -330,15 +332,15 @@ Straps
 The block's supply pins are its TopMetal1 straps, which run the full height
 of the die in pairs of VDD and VSS. Inside the block they reach the cell
 rails through via stacks and the macros through Metal5 straps. Their
-geometry, read from the final database of run 14, is listed below. Pair k
-is centered at x = k W / 60.
+geometry, read from the final database of run 15, is listed below. It is
+the same as in run 14. Pair k is centered at x = k W / 60.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Value, run 14
+     - Value, run 15
    * - layer
      - TopMetal1
    * - strap width
@@ -374,8 +376,8 @@ twelve points.
 
    * - i
      - Tap x (um)
-     - VDD strap x, run 14 (um)
-     - VSS strap x, run 14 (um)
+     - VDD strap x, run 15 (um)
+     - VSS strap x, run 15 (um)
    * - 0
      - 410.40
      - 404.90 to 408.90
@@ -431,29 +433,29 @@ chip, from its supply to the taps with their TopVia2 cuts.
    :widths: 40 30 30
 
    * - Item
-     - VDD, run 14
-     - VSS, run 14
+     - VDD, run 15
+     - VSS, run 15
    * - power at the workload, typical corner
-     - 43.28 mW
-     - 43.28 mW
+     - 43.24 mW
+     - 43.24 mW
    * - supply current at full load
-     - 36.1 mA
-     - 36.1 mA
+     - 36.0 mA
+     - 36.0 mA
    * - drop in the block at full load
-     - 5.60 mV (0.466%)
-     - 5.48 mV (0.457%)
+     - 5.58 mV (0.465%)
+     - 5.46 mV (0.455%)
    * - worst point
      - ``delaybuf_91_clk`` at 2,461.90, 469.21 um
      - ``delaybuf_189_clk`` at 2,462.28, 465.32 um
    * - drop in the block at 1.25 times full load
-     - 6.99 mV (0.583%)
-     - 6.85 mV (0.571%)
+     - 6.97 mV (0.581%)
+     - 6.82 mV (0.568%)
    * - share of the 2% limit
      - 29.1%
-     - 28.5%
+     - 28.4%
    * - left to the chip at 1.25 times full load
-     - 17.01 mV (1.417%)
-     - 17.15 mV (1.429%)
+     - 17.03 mV (1.419%)
+     - 17.18 mV (1.432%)
 
 ------
 Clocks
@@ -503,7 +505,7 @@ treat its clock pin as a sink with the mean arrival as insertion delay. Skew
 is the latest less the earliest arrival over the register clock pins of the
 clock. The port-register spread is the largest distance from the mean of a
 register on a port path, which sign-off holds to 3% of the period or 500 ps,
-whichever is larger. The figures of run 14 are listed below.
+whichever is larger. The figures of run 15 are listed below.
 They are the same in the three modes.
 
 .. list-table::
@@ -512,68 +514,70 @@ They are the same in the three modes.
 
    * - Clock
      - Corner
-     - Earliest, run 14 (ns)
-     - Mean, run 14 (ns)
-     - Latest, run 14 (ns)
-     - Skew, run 14 (ns)
-     - Port-register spread, run 14 (ns)
+     - Earliest, run 15 (ns)
+     - Mean, run 15 (ns)
+     - Latest, run 15 (ns)
+     - Skew, run 15 (ns)
+     - Port-register spread, run 15 (ns)
      - Spread limit (ns)
    * - ``clk``
      - slow
-     - 3.696
-     - 4.260
-     - 5.617
-     - 1.921
-     - 0.679
+     - 3.703
+     - 4.257
+     - 5.665
+     - 1.962
+     - 0.437
      - 0.5 (1.2 in ``shift``)
    * - ``clk``
      - typical
-     - 2.284
-     - 2.632
-     - 3.502
-     - 1.219
-     - 0.440
+     - 2.283
+     - 2.630
+     - 3.543
+     - 1.260
+     - 0.290
      - 0.5 (1.2 in ``shift``)
    * - ``clk``
      - fast
      - 1.473
-     - 1.714
-     - 2.311
-     - 0.837
-     - 0.327
+     - 1.713
+     - 2.347
+     - 0.874
+     - 0.203
      - 0.5 (1.2 in ``shift``)
    * - ``ring_clk``
      - slow
-     - 2.119
+     - 2.120
      - 2.263
-     - 2.366
-     - 0.247
-     - 0.144
+     - 2.367
+     - 0.246
+     - 0.143
      - 1.2
    * - ``ring_clk``
      - typical
      - 1.290
      - 1.383
-     - 1.435
-     - 0.146
+     - 1.437
+     - 0.147
      - 0.093
      - 1.2
    * - ``ring_clk``
      - fast
-     - 0.827
+     - 0.828
      - 0.888
      - 0.923
-     - 0.096
+     - 0.095
      - 0.061
      - 1.2
 
-At slow the port-register spread of ``clk`` exceeds its 0.5 ns limit in
-``func`` and ``bist`` on one of the 83 port registers. That register
-(``_8038_``, which holds ``u_in.s1_valid``) takes ``dmd_valid``, and its
-clock arrives at 4.939 ns against the mean of 4.260 ns. Its clock pin is
-driven by ``eco_clk_1_1``, a leaf buffer that the repair round split off in
-its first pass. The same register sets the spread at typical and fast. It
-stands in section `Open items`_.
+The port-register spread of ``clk`` is within its 0.5 ns limit at every
+corner. At slow the spread is 0.437 ns. It is set by ``_8067_``
+(``u_in.s1_ch1[12]``, which takes ``dmd_phase1[12]``), whose clock arrives
+at 3.820 ns, before the mean of 4.257 ns. The same register sets the spread
+at typical and fast. The register of ``dmd_valid`` (``_8038_``, which holds
+``u_in.s1_valid``) was moved by the repair round to the leaf net
+``clknet_5_16_0_clk_regs`` in its second round, because the round's own
+extraction put its clock at 5.193 ns against a mean of 4.459 ns. At slow,
+sign-off now has its clock at 4.437 ns, 0.180 ns after the mean.
 
 The register clock pins behind the two clocks are counted below.
 
@@ -582,8 +586,8 @@ The register clock pins behind the two clocks are counted below.
    :widths: 40 30 30
 
    * - Clock
-     - Register clock pins, run 14
-     - Registers on port paths, run 14
+     - Register clock pins, run 15
+     - Registers on port paths, run 15
    * - ``clk``
      - 4,665
      - 83
@@ -594,69 +598,69 @@ The register clock pins behind the two clocks are counted below.
 Slack
 =====
 
-The worst slack of each mode in run 14 is listed below. Hold is given at
+The worst slack of each mode in run 15 is listed below. Hold is given at
 slow as well as at fast, because the two corners set it on different paths.
-At slow the worst hold path is a scan path inside lane 0's trace buffer, and
-at fast it is the path from ``scan_in[0]``. Hold is met at every corner. The
-setup miss lies on one internal register path in ``u_norm`` and stands in
-section `Open items`_.
+At slow the worst hold path is a scan path between two registers of the top
+level (``_8216_`` to ``_7790_/SCD``), and at fast it is the path from
+``scan_in[0]``. Setup and hold are met at every corner. The worst setup path
+lies inside ``u_norm``, from ``_8956_/Q`` to ``_8776_/D``.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Mode
-     - Setup at slow, run 14 (ns)
-     - Hold at slow, run 14 (ns)
-     - Hold at fast, run 14 (ns)
+     - Setup at slow, run 15 (ns)
+     - Hold at slow, run 15 (ns)
+     - Hold at fast, run 15 (ns)
    * - ``func``
-     - -0.021
-     - 0.084
-     - 0.045
+     - 0.016
+     - 0.092
+     - 0.047
    * - ``shift``
-     - 13.914
-     - 0.084
-     - 0.045
+     - 13.921
+     - 0.092
+     - 0.047
    * - ``bist``
-     - -0.021
-     - 0.084
-     - 0.045
+     - 0.016
+     - 0.092
+     - 0.047
 
 The slack of the port paths against the budgets of section `Port budgets`_
 is listed below for the ``func`` mode, whose figures the ``bist`` mode
 repeats. The ``shift`` mode has more slack on the scan and memory-test
 ports, because its period is 40 ns. Every port path has its smallest hold
-slack at fast. The worst setup path from ``dmd_*`` ends on the enable of a
-clock gate (``_7299_/GATE``, from ``dmd_valid``).
+slack at fast. The worst setup path from ``dmd_*`` ends on a port register
+(``_8042_/D``, from ``dmd_phase0[3]``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Ports
-     - Setup at slow, run 14 (ns)
-     - Hold at fast, run 14 (ns)
+     - Setup at slow, run 15 (ns)
+     - Hold at fast, run 15 (ns)
    * - ``dmd_*``
-     - 1.265
-     - 0.160
+     - 1.737
+     - 0.256
    * - ``frm_*``
-     - 2.193
-     - 0.273
+     - 2.216
+     - 0.264
    * - ``ring_in_*``
-     - 13.914
+     - 13.921
      - 0.205
    * - ``ring_out_*``
-     - 18.419
+     - 18.417
      - 0.266
    * - ``scan_in[*]``
-     - 0.457
-     - 0.045
+     - 0.488
+     - 0.047
    * - ``scan_out[*]``
-     - 2.295
-     - 0.369
+     - 2.250
+     - 0.355
    * - ``bist_done``, ``bist_fail``
-     - 2.663
-     - 0.264
+     - 2.682
+     - 0.265
 
 ------------
 Port budgets
@@ -829,7 +833,7 @@ Scan
 ----
 
 Each flop is on one of eight scan chains, stitched by placement after
-synthesis. The chains and their lengths on the final netlist of run 14 are
+synthesis. The chains and their lengths on the final netlist of run 15 are
 listed below. ``scan_out`` is tied to 0 in the RTL, so the chains exist only
 in the netlist, which also gives the order of the flops on each chain.
 
@@ -841,7 +845,7 @@ in the netlist, which also gives the order of the flops on each chain.
      - Clock
      - Input
      - Output
-     - Flops, run 14
+     - Flops, run 15
    * - 0
      - ``clk``
      - ``scan_in[0]``
@@ -901,7 +905,7 @@ A shift runs as follows.
 #. A bit applied to a chain's input appears at its output after as many
    cycles of its clock as the chain has flops.
 
-The result of the shift simulation on the final netlist of run 14 is given
+The result of the shift simulation on the final netlist of run 15 is given
 below.
 
 .. list-table::
@@ -909,7 +913,7 @@ below.
    :widths: 40 60
 
    * - Check
-     - Result, run 14
+     - Result, run 15
    * - shift of a 200-bit pattern through each chain at 25 MHz
      - all eight chains passed, with each bit in order
 
@@ -946,7 +950,7 @@ of macros at a time. The sequence below starts from normal operation with
 
 A test is started again from its first group by a new edge on ``bist_start``
 (low for at least 3 ``clk`` cycles first). The simulation on the final
-netlist of run 14 gave the results below. The planted fault holds bit 5 of
+netlist of run 15 gave the results below. The planted fault holds bit 5 of
 the read data of lane 0's first trace macro at 0.
 
 .. list-table::
@@ -954,7 +958,7 @@ the read data of lane 0's first trace macro at 0.
    :widths: 40 60
 
    * - Item
-     - Result, run 14
+     - Result, run 15
    * - run time, ``bist_start`` edge to ``bist_done`` high
      - 26,108 ``clk`` cycles (217.6 us)
    * - good macros
@@ -971,7 +975,7 @@ Power
 
 Full load is back-to-back 8,192-channel traces with every macro cycling,
 quarter load one such trace in four trace slots, and idle no traces with the
-ring clock running. The figures of run 14 are listed below, at the typical
+ring clock running. The figures of run 15 are listed below, at the typical
 corner on the final netlist with its extracted parasitics. The standard-cell
 figures come from the project's power script, which ``make checks`` and
 ``make power`` both ran on the final database with the same result, and the
@@ -982,30 +986,30 @@ whole-block figures from sign-off.
    :widths: 22 18 16 10 34
 
    * - Load
-     - Power, run 14 (mW)
-     - Share of full load, run 14
+     - Power, run 15 (mW)
+     - Share of full load, run 15
      - Limit
      - Activity
    * - idle, standard cells
-     - 4.77
-     - 11.4%
+     - 4.73
+     - 11.3%
      - 15%
      - bench run ``test=idle``, 4,000 ``clk`` cycles from 1,000 cycles after
        the main reset ends (cycles 1,038 to 5,038)
    * - quarter, standard cells
-     - 14.37
-     - 34.5%
+     - 14.34
+     - 34.4%
      - 40%
      - bench run ``test=quarter``, four trace slots from the first
        start-of-trace (cycles 389 to 19,013)
    * - full, standard cells
-     - 41.63
+     - 41.59
      - 100%
      -
      - bench run ``test=workload``, three trace slots from the second
        start-of-trace (cycles 5,044 to 19,012)
    * - full, whole block
-     - 43.28
+     - 43.24
      -
      -
      - bench run ``test=workload``, whole run (245.2 us)
@@ -1015,7 +1019,7 @@ whole-block figures from sign-off.
      -
      - as above
    * - of which clock network
-     - 17.41
+     - 17.39
      -
      -
      - as above
@@ -1031,9 +1035,9 @@ the port (all fourteen for ``A_MEN``, the two histogram macros for
    :widths: 28 24 24 24
 
    * - Signal
-     - Idle, run 14
-     - Quarter, run 14
-     - Full, run 14
+     - Idle, run 15
+     - Quarter, run 15
+     - Full, run 15
    * - ``clk``
      - 2.0000 (0.50)
      - 2.0000 (0.50)
@@ -1071,7 +1075,7 @@ works round a fault in the SAIF tracing of Verilator. The two sources rest
 on different activity. Sign-off averages the whole workload run of
 245.2 us, while the power script takes only its three trace slots from
 42.0 us to 158.4 us. The standard-cell part of the sign-off figure
-(34.53 mW) is lower than the full-load figure of the power script, and the
+(34.49 mW) is lower than the full-load figure of the power script, and the
 difference has not been analyzed. Leakage was measured at typical only.
 
 ``make power`` also estimates the SRAM power in each window, in two ways.
@@ -1088,25 +1092,25 @@ The block figures add the standard-cell power of the same window.
    :widths: 20 20 20 20 20
 
    * - Load
-     - SRAM by analysis, run 14 (mW)
-     - SRAM by accesses, run 14 (mW)
-     - Block by analysis, run 14 (mW)
-     - Block by accesses, run 14 (mW)
+     - SRAM by analysis, run 15 (mW)
+     - SRAM by accesses, run 15 (mW)
+     - Block by analysis, run 15 (mW)
+     - Block by accesses, run 15 (mW)
    * - idle
      - 0.005
      - 0.005
-     - 4.771
-     - 4.771
+     - 4.737
+     - 4.737
    * - quarter
      - 0.620
      - 6.564
-     - 14.993
-     - 20.936
+     - 14.959
+     - 20.902
    * - full
      - 14.963
      - 31.402
-     - 56.595
-     - 73.035
+     - 56.555
+     - 72.995
 
 The two estimates differ by a factor of two at full load, and sign-off's
 macro figure of 8.75 mW over the whole workload run is lower than either.
@@ -1114,24 +1118,24 @@ None of them has been compared with a measured macro. At idle the SRAM power
 is leakage alone, because no enable is raised.
 
 In the breakdown by clock-network group, the ungated part of the ``clk``
-tree (207 cells) draws 3.49 mW in every window, which is 73% of the idle
+tree (208 cells) draws 3.46 mW in every window, which is 73% of the idle
 standard-cell power. The ungated registers of ``clk`` add 0.80 mW.
 
 The power table names the files that it read by their md5 checksums. Those
-of run 14 are listed below.
+of run 15 are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - File
-     - md5, run 14
+     - md5, run 15
    * - final database
-     - ``15d8f52178d9ccc6349d8ce723d48cb2``
+     - ``8af9cb245e019888e20aad113b06bf65``
    * - final netlist
-     - ``abbb5425b92b093f81111a0f6396821b``
+     - ``aac193af9d5dc1df2aca05ea07f3153c``
    * - extracted parasitics
-     - ``6fd1708716b5e8d49d1d64997b102808``
+     - ``255ca27fee807c906147b09eb3a53028``
 
 --------------
 Hand-off views
@@ -1139,14 +1143,14 @@ Hand-off views
 
 The views are written from the final database into ``build/views`` by the
 commands below, and ``make views`` writes all of them. None is committed.
-For run 14, ``make views`` wrote every file in the table from the run's
+For run 15, ``make views`` wrote every file in the table from the run's
 final database, and ``make check-views`` passed. The check found the same
 114 ports (the 112 signal pins and the two supplies) in the netlists, the
 LEF, the GDS pin labels and each of the three Liberty files, and the two
 clocks as clock pins in the LEF and in each Liberty file. It also failed on
 its case with a renamed LEF pin, as it must. Each of the three Liberty
-sessions of run 14 reported 272 drivers that the SPEF view leaves
-unannotated, where sign-off's own extraction left none of the 47,623 loaded
+sessions of run 15 reported 272 drivers that the SPEF view leaves
+unannotated, where sign-off's own extraction left none of the 47,649 loaded
 nets without parasitics. These nets were not examined. The figures in these
 notes were not read from the views.
 
@@ -1197,50 +1201,46 @@ views pair it with the standard cells at 1.32 V and -40 C.
 Open items
 ----------
 
-Run 14 left the items below open. They are the failed items of the slack,
-clocks and electrical checks of sign-off, each of which is named in the
-pending list of sign-off.
+Run 15 left the item below open. It is the failed item of the electrical
+check of sign-off, and it is named in the pending list of sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - Item
-     - Figure, run 14
+     - Figure, run 15
      - Limit
-   * - setup slack
-     - -0.021 ns at slow in ``func`` and ``bist`` on 1 of 12,181 endpoints,
-       from ``u_norm/_8956_/Q`` to ``u_norm/_8776_/D``
-     - 0 ns
-   * - port-register spread of ``clk``
-     - 0.679 ns at slow in ``func`` and ``bist`` on 1 of 83 port registers
-       (``_8038_/CLK``, 4.939 ns against the mean of 4.260 ns)
-     - 0.5 ns
    * - register output load
-     - 3 register outputs at slow in every mode: ``_8238_/Q`` 326 fF,
-       ``_8410_/Q`` 307 fF and ``_8245_/Q`` 305 fF. The registers hold
-       ``copy_delta[6]``, ``beat_ch0[8]`` and ``copy_delta[13]``. The same
-       pins are within the limit at typical and fast.
+     - 1 register output at slow in every mode: ``_8410_/Q`` 300.5 fF. The
+       register holds ``beat_ch0[8]``. The same pin is within the limit at
+       typical and fast.
      - 300 fF (the cell's Liberty)
 
-The hold, macro clock-pin slew and macro data-pin slew items of run 13 were
-met in run 14. Hold is met at every corner, with 0.045 ns at fast and
-0.084 ns at slow. No macro pin is over its slew limit, and the closest at
-slow is 0.576 ns against 0.595 ns (``A_REN`` of lane 0's trace macro 0).
-The worst register clock-pin slew is 114.6 ps at typical against 150 ps.
+The repair round, which runs before sign-off, extracts the same parasitics
+as sign-off. Its load check in OpenSTA takes the rising pin capacitance of
+the loads and passed the net, while sign-off takes the larger of the rising
+and falling capacitance.
 
-Every script of ``make checks`` passed in run 14: the scan shift, the
+The setup, port-register spread and two of the three register loads that
+run 14 left open were met in run 15. Setup is met with 0.016 ns at slow, and
+hold at every corner, with 0.047 ns at fast and 0.092 ns at slow. No macro
+pin is over its slew limit, and the closest at slow is 0.576 ns against
+0.595 ns (``A_REN`` of lane 0's trace macro 0). The worst register
+clock-pin slew is 105.7 ps at typical against 150 ps.
+
+Every script of ``make checks`` passed in run 15: the scan shift, the
 four-state check after reset, the memory test, the power ratios, the gated
 flops (96.7%), the outline, the TopMetal2 check and the clock slew. The
 clock-slew script reported that it does not apply, because the constraints
 set no clock-path transition limit. The clock pins are therefore held only
 to their Liberty limits, which sign-off checks.
 
-The following were not checked in run 14.
+The following were not checked in run 15.
 
 - The kit's density rules were not run, and DRC and LVS treat the macros
   as black boxes. The kit's extra DRC rules, which sign-off leaves out above
-  10,000 cells, passed on run 14's GDS in a run of their own
+  10,000 cells, passed on run 15's GDS in a run of their own
   (``make drc-extra``).
 - TM2.bR over the block depends on the chip's TopMetal2 and can only be
   checked at chip level. The block itself draws no TopMetal2 shape.
@@ -1255,14 +1255,14 @@ The following were not checked in run 14.
 Sources of the figures
 ----------------------
 
-The figures of these notes were taken from run 14 as listed below.
+The figures of these notes were taken from run 15 as listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Figures
-     - Source in run 14
+     - Source in run 15
    * - boxes, pins, straps, TopMetal2 shapes
      - the final database, read with OpenROAD (``read_db``) for these notes,
        and its GDS

@@ -186,6 +186,48 @@ emptied on the repair round's clean extraction.
      - 765,831 um2
      - 766,323 um2
 
+The project's eight scripts (``make checks``) all passed on the final
+database and netlist:
+
+::
+
+    PASS scan_shift 8 chains of 667 667 667 667 667 667 663 360 flops (5025 in all), 200 bits each arrived in order
+    PASS x_check 0 samples with an unknown control output, 0 beats with unknown data, 4096 of 4096 beats out, 4 ring bytes
+    PASS bist_netlist good macros: done 1, fail 0 after 26108 cycles, BIST_MAP 0000, STATUS 0600; stuck bit in lane 0 trace macro 0: done 1, fail 1, BIST_MAP 0001, STATUS 0e00
+    PASS power_ratio standard cells idle 4.7315 mW (11.3%), quarter 14.3382 mW (34.4%), full 41.5927 mW; limits 15% and 40%; pins annotated 98.1/98.1/98.1%
+    PASS gated_flops 4861 of 5025 flops (96.7%) behind clock gates, 90% needed (free from clk 155, free from ring_clk 9, gated from clk 4510, gated from ring_clk 351)
+    PASS outline aspect core 4888.80 x 979.02 um, 4.994:1; utilization starting 52.0% (synthesis, 52% planned); placed_utilization 57.3% with scan and port buffers; pin_sides north 36, south 34, west 42
+    PASS tm2 0 TopMetal2 shapes (layer 134) in cmc, 0 wider than 5.0 um, no TM2.bR violation
+    PASS clock_slew does not apply: constraints/cmc.sdc sets no set_max_transition -clock_path, so the clock pins are held only to Liberty's slew limits, which sign-off checks
+
+``make signoff`` wrote the run row
+``e48fbec,sign-off,0.016,not measured,0.047,0,0,766322.726,FAIL,8 threads``.
+
+Power, views and extra DRC rules
+--------------------------------
+
+``make power``, ``make views``, ``make check-views``,
+``make check-views-case``, ``make picture`` and ``make drc-extra`` then ran
+in the same clone. The power table (build/power/power_table.rpt) reads:
+
+::
+
+    run            bench run       clk cycles      window (ns)                  cells of full  SRAM by  SRAM by block by block by    pins
+                                                                                 (mW)         analysis accesses analysis accesses  dumped
+    idle           +test=idle      1038 to 5038    8646.525 to 41982.525        4.732   11.4%   0.005*   0.005*   4.737*   4.737*   98.1%
+    quarter load   +test=quarter   389 to 19013    3237.759 to 158450.175      14.338   34.5%   0.620*   6.564*  14.959*  20.902*   98.1%
+    full load      +test=workload  5044 to 19012   42032.529 to 158441.841     41.593  100.0%  14.963*  31.402*  56.555*  72.995*   98.1%
+
+The table rounds the ratios (11.4%, 34.5%), the power-ratio script
+truncates them (11.3%, 34.4%); the SRAM figures (marked) are estimates
+from the kit's typical macro Liberty. The views' check passed all ten
+comparisons (114 pins, 2 clocks) and failed on its renamed-pin case as it
+must. The kit's extra DRC rules passed on this run's GDS:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3537 s
+
 What failed or went unchecked
 -----------------------------
 
@@ -194,5 +236,6 @@ a round's estimate and the next extraction is still 1.2 to 1.7 ns after
 the first round, and was not analysed. The seventh start is not a
 clean-checkout run in the strict sense, because its clone was
 fast-forwarded between the base flow and the repair round; no input of
-the base flow differs between the two commits. Its extra DRC rules run
-(``make drc-extra``) was started on its GDS.
+the base flow differs between the two commits. The load miss stays in
+signoff/pending; run 16 tried a 1% margin on the round's slow extraction
+and dropped it. A targeted buffer on ``_8410_``'s net was not tried.
