@@ -52,7 +52,7 @@ and each fix is in the commit that followed it.
      - EST-0104 after the gate climb, which now ran after the estimate
      - estimate and extraction read again after a climb or move
    * - 3
-     - stopped after round 2: no leaf within the 0.2 ns arrival bound for
+     - stopped in round 2: no leaf within the 0.2 ns arrival bound for
        ``_8038_`` (nearest at 0.21 ns)
      - bound 0.3 ns after the mean
    * - 4
