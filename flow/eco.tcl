@@ -134,30 +134,89 @@ proc limit_nets {} {
   return $nets
 }
 
-# Macro outputs near their load limit. The kit's SRAM views allow 64 fF on
-# every output. OpenSTA's check reads the load with the rising pin
-# capacitance of the load and passed 63.7 fF, while sign-off read the larger
-# of the two, 64.07 fF (a tap macro's A_DOUT[34] in run 15), so the net's
-# largest load at any corner is held 1% under the limit here.
-set ::macro_output_cap_max [expr {0.99 * 0.064e-12}]
+# Outputs near their load limit. OpenSTA's violation count and its
+# -violators report treat an excess under about 1 fF as zero: they passed
+# a register's Q at 300.5 fF (limit 300, _8410_ in run 15), which the same
+# session's report of that one net shows as VIOLATED and which sign-off
+# failed. A tap macro's A_DOUT[34] passed at 63.7 fF and sign-off read
+# 64.07 fF (limit 64). Each output's largest load over the corners is held
+# 1% under its own limit here, from the Liberty of each corner (the smaller
+# limit counts). The kit's SRAM views allow 64 fF on every output. Clock
+# nets are left to the tree's own checks.
+set ::load_limit_share 0.99
+set ::macro_output_cap_max 0.064e-12
 
-proc macro_output_nets {} {
+proc liberty_load_limits {} {
+  set limits {}
+  foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      set handle [open $file]
+      set cell ""
+      set pin ""
+      set default 0.0
+      set file_limits {}
+      set outputs {}
+      while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> default]} continue
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+          set pin ""
+          continue
+        }
+        if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> kind pin]} continue
+        if {$cell eq "" || $pin eq ""} continue
+        if {[regexp {^\s*direction\s*:\s*"?output} $line]} {
+          lappend outputs $cell/$pin
+        } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+          dict set file_limits $cell/$pin $limit
+        }
+      }
+      close $handle
+
+      # Liberty's capacitance unit is 1 pF in every view that is read here
+      foreach key $outputs {
+        set limit $default
+        if {[dict exists $file_limits $key]} { set limit [dict get $file_limits $key] }
+        set farads [expr {$limit * 1e-12}]
+        if {$farads <= 0} continue
+        if {![dict exists $limits $key] || $farads < [dict get $limits $key]} {
+          dict set limits $key $farads
+        }
+      }
+    }
+  }
+  return $limits
+}
+set ::load_limits [liberty_load_limits]
+if {[dict size $::load_limits] == 0} {
+  utl::error FLW 980 "no output load limit read from the Liberty files"
+}
+
+proc load_limit_nets {} {
   set block [ord::get_db_block]
   set nets {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set port [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        set limit $::macro_output_cap_max
+      } elseif {[dict exists $::load_limits [$master getName]/$port]} {
+        set limit [dict get $::load_limits [$master getName]/$port]
+      } else {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/$port]
       if {$pin eq "" || $pin eq "NULL"} continue
       set sta_net [get_nets -of_objects $pin]
       set load 0.0
       foreach scene [sta::scenes] {
         set load [expr {max($load, [$sta_net capacitance $scene max])}]
       }
-      if {$load > $::macro_output_cap_max} {
+      if {$load > $::load_limit_share * $limit} {
         dict set nets [$net getName] [list $net 0]
       }
     }
@@ -171,7 +230,7 @@ proc drive_limit_nets {round} {
   set resized 0
   set added 0
   set ::macro_clock_nets {}
-  set nets [dict merge [macro_output_nets] [limit_nets]]
+  set nets [dict merge [load_limit_nets] [limit_nets]]
   dict for {name net} $::macro_clock_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -573,8 +632,8 @@ proc misses {} {
   with_output_to_variable text { report_check_types -max_fanout -violators }
   set count [regexp -all {VIOLATED} $text]
   if {$count > 0} { lappend found "fanout $count" }
-  set macro_loads [dict size [macro_output_nets]]
-  if {$macro_loads > 0} { lappend found "macro output load $macro_loads" }
+  set near_limit [dict size [load_limit_nets]]
+  if {$near_limit > 0} { lappend found "load near limit $near_limit" }
   # Sign-off's port skew limit is 0.5 ns
   set late [llength [lindex [late_port_registers 0.45] 1]]
   if {$late > 0} { lappend found "late port registers $late" }
