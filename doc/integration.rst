@@ -22,15 +22,20 @@ the band between the rows, which holds about 34,000 standard cells.
 The ports and registers are specified in the Kurashiki-CMC interface
 document, and the operation in the Kurashiki-CMC specification.
 
-The block is not signed off. Its figures come from run 15, the closing run.
-That run was a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads with the
-flow of commit e48fbec, which the current flow equals. Its clone was made at
-commit a417d25 for the base flow and fast-forwarded to e48fbec before the
-repair round. No input of the base flow differs between the two commits.
-Sign-off ended SIGNOFF FAIL, with 28 checks passed and the electrical check
-failed on the load of one register output. Each measured figure stands in a
-table whose heading names the run, so that a later run can replace it cell
-by cell. Section `Open items`_ lists what run 15 left open.
+The figures of these notes come from run 18, the release run. That run was a
+``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean clone of
+commit 79cb7a7. Its repair round stopped when its own extraction showed no
+miss, after four rounds of repair that added 677 cells.
+
+Run 18 ended ``SIGNOFF PASS cmc: 29 passed``, and every one of the
+project's own checks passed. The release run of the sign-off command
+(``--release``) on the same build ended ``SIGNOFF PASS cmc: 30 passed``,
+with the figures of run 18 as its record. The block is signed off as
+release 1.0 at commit 79cb7a7.
+
+Each measured figure stands in a table whose heading names the run, so that
+a later run can replace it cell by cell. Section `Open items`_ lists what is
+still open and what was not checked.
 
 -------
 Outline
@@ -38,16 +43,16 @@ Outline
 
 The origin is the south-west corner of the die, and north is the long edge
 toward the demodulator. The boxes below were read from the final database
-of run 15. They are the same as in run 14.
+of run 18. They are the same as in run 15.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Box
-     - Lower left, run 15 (um)
-     - Upper right, run 15 (um)
-     - Size, run 15 (um)
+     - Lower left, run 18 (um)
+     - Upper right, run 18 (um)
+     - Size, run 18 (um)
    * - die
      - 0.00, 0.00
      - 4,924.80, 1,001.70
@@ -109,7 +114,7 @@ routes over the block on TopMetal2 only.
      - supply straps, which are the block's supply pins
      - none, apart from the TopVia2 cuts of the taps
    * - TopMetal2
-     - none (0 shapes in run 15)
+     - none (0 shapes in run 18)
      - supply rails and routes, under rule TM2.bR
 
 ----
@@ -120,7 +125,7 @@ The 112 signal pins lie on the north, south and west edges, grouped by
 interface as summarized below. The east edge has no pin. Each pin is a
 rectangle 0.20 um wide that reaches 0.72 um into the die from its edge.
 Positions are pin centers, along the edge from the origin, read from the
-final database of run 15. They are the same as in run 14. The abstract LEF
+final database of run 18. They are the same as in run 15. The abstract LEF
 of the hand-off views is written from the same database.
 
 .. list-table::
@@ -131,7 +136,7 @@ of the hand-off views is written from the same database.
      - Pins
      - Edge
      - Layer
-     - Span along the edge, run 15 (um)
+     - Span along the edge, run 18 (um)
    * - main clock and reset
      - 2
      - north
@@ -171,7 +176,7 @@ them as the tables below give them.
 The main clock and reset are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 15 (um)
+Pin                   Direction  x, run 18 (um)
 ====================  =========  ==================
 ``clk``               in         2,464.80
 ``rst_n``             in         2,460.96
@@ -180,7 +185,7 @@ Pin                   Direction  x, run 15 (um)
 The demodulator pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 15 (um)
+Pin                   Direction  x, run 18 (um)
 ====================  =========  ==================
 ``dmd_valid``         in         2,460.00
 ``dmd_sot``           in         2,459.04
@@ -221,7 +226,7 @@ Pin                   Direction  x, run 15 (um)
 The framer pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 15 (um)
+Pin                   Direction  x, run 18 (um)
 ====================  =========  ==================
 ``frm_valid``         out        2,452.32
 ``frm_sot``           out        2,447.52
@@ -262,7 +267,7 @@ Pin                   Direction  x, run 15 (um)
 The ring pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 15 (um)
+Pin                   Direction  y, run 18 (um)
 ====================  =========  ==================
 ``ring_clk``          in         533.82
 ``ring_rst_n``        in         520.38
@@ -289,7 +294,7 @@ Pin                   Direction  y, run 15 (um)
 The scan and test-mode pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 15 (um)
+Pin                   Direction  y, run 18 (um)
 ====================  =========  ==================
 ``scan_en``           in         776.58
 ``test_mode``         in         519.54
@@ -314,7 +319,7 @@ Pin                   Direction  y, run 15 (um)
 The memory-test pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 15 (um)
+Pin                   Direction  y, run 18 (um)
 ====================  =========  ==================
 ``bist_en``           in         253.26
 ``bist_start``        in         323.82
@@ -332,15 +337,15 @@ Straps
 The block's supply pins are its TopMetal1 straps, which run the full height
 of the die in pairs of VDD and VSS. Inside the block they reach the cell
 rails through via stacks and the macros through Metal5 straps. Their
-geometry, read from the final database of run 15, is listed below. It is
-the same as in run 14. Pair k is centered at x = k W / 60.
+geometry, read from the final database of run 18, is listed below. It is
+the same as in run 15. Pair k is centered at x = k W / 60.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Value, run 15
+     - Value, run 18
    * - layer
      - TopMetal1
    * - strap width
@@ -376,8 +381,8 @@ twelve points.
 
    * - i
      - Tap x (um)
-     - VDD strap x, run 15 (um)
-     - VSS strap x, run 15 (um)
+     - VDD strap x, run 18 (um)
+     - VSS strap x, run 18 (um)
    * - 0
      - 410.40
      - 404.90 to 408.90
@@ -433,29 +438,29 @@ chip, from its supply to the taps with their TopVia2 cuts.
    :widths: 40 30 30
 
    * - Item
-     - VDD, run 15
-     - VSS, run 15
+     - VDD, run 18
+     - VSS, run 18
    * - power at the workload, typical corner
-     - 43.24 mW
-     - 43.24 mW
+     - 43.15 mW
+     - 43.15 mW
    * - supply current at full load
      - 36.0 mA
      - 36.0 mA
    * - drop in the block at full load
-     - 5.58 mV (0.465%)
-     - 5.46 mV (0.455%)
+     - 5.52 mV (0.460%)
+     - 5.41 mV (0.451%)
    * - worst point
      - ``delaybuf_91_clk`` at 2,461.90, 469.21 um
      - ``delaybuf_189_clk`` at 2,462.28, 465.32 um
    * - drop in the block at 1.25 times full load
-     - 6.97 mV (0.581%)
-     - 6.82 mV (0.568%)
+     - 6.90 mV (0.575%)
+     - 6.76 mV (0.564%)
    * - share of the 2% limit
-     - 29.1%
-     - 28.4%
+     - 28.8%
+     - 28.2%
    * - left to the chip at 1.25 times full load
-     - 17.03 mV (1.419%)
-     - 17.18 mV (1.432%)
+     - 17.10 mV (1.425%)
+     - 17.24 mV (1.436%)
 
 ------
 Clocks
@@ -505,7 +510,7 @@ treat its clock pin as a sink with the mean arrival as insertion delay. Skew
 is the latest less the earliest arrival over the register clock pins of the
 clock. The port-register spread is the largest distance from the mean of a
 register on a port path, which sign-off holds to 3% of the period or 500 ps,
-whichever is larger. The figures of run 15 are listed below.
+whichever is larger. The figures of run 18 are listed below.
 They are the same in the three modes.
 
 .. list-table::
@@ -514,41 +519,41 @@ They are the same in the three modes.
 
    * - Clock
      - Corner
-     - Earliest, run 15 (ns)
-     - Mean, run 15 (ns)
-     - Latest, run 15 (ns)
-     - Skew, run 15 (ns)
-     - Port-register spread, run 15 (ns)
+     - Earliest, run 18 (ns)
+     - Mean, run 18 (ns)
+     - Latest, run 18 (ns)
+     - Skew, run 18 (ns)
+     - Port-register spread, run 18 (ns)
      - Spread limit (ns)
    * - ``clk``
      - slow
      - 3.703
-     - 4.257
-     - 5.665
-     - 1.962
-     - 0.437
+     - 4.253
+     - 5.726
+     - 2.023
+     - 0.438
      - 0.5 (1.2 in ``shift``)
    * - ``clk``
      - typical
-     - 2.283
-     - 2.630
-     - 3.543
-     - 1.260
-     - 0.290
+     - 2.274
+     - 2.628
+     - 3.601
+     - 1.328
+     - 0.289
      - 0.5 (1.2 in ``shift``)
    * - ``clk``
      - fast
-     - 1.473
-     - 1.713
-     - 2.347
-     - 0.874
-     - 0.203
+     - 1.468
+     - 1.711
+     - 2.406
+     - 0.939
+     - 0.202
      - 0.5 (1.2 in ``shift``)
    * - ``ring_clk``
      - slow
      - 2.120
      - 2.263
-     - 2.367
+     - 2.366
      - 0.246
      - 0.143
      - 1.2
@@ -556,8 +561,8 @@ They are the same in the three modes.
      - typical
      - 1.290
      - 1.383
-     - 1.437
-     - 0.147
+     - 1.435
+     - 0.144
      - 0.093
      - 1.2
    * - ``ring_clk``
@@ -566,18 +571,18 @@ They are the same in the three modes.
      - 0.888
      - 0.923
      - 0.095
-     - 0.061
+     - 0.060
      - 1.2
 
 The port-register spread of ``clk`` is within its 0.5 ns limit at every
-corner. At slow the spread is 0.437 ns. It is set by ``_8067_``
+corner. At slow the spread is 0.438 ns. It is set by ``_8067_``
 (``u_in.s1_ch1[12]``, which takes ``dmd_phase1[12]``), whose clock arrives
-at 3.820 ns, before the mean of 4.257 ns. The same register sets the spread
+at 3.815 ns, before the mean of 4.253 ns. The same register sets the spread
 at typical and fast. The register of ``dmd_valid`` (``_8038_``, which holds
 ``u_in.s1_valid``) was moved by the repair round to the leaf net
 ``clknet_5_16_0_clk_regs`` in its second round, because the round's own
-extraction put its clock at 5.193 ns against a mean of 4.459 ns. At slow,
-sign-off now has its clock at 4.437 ns, 0.180 ns after the mean.
+extraction put its clock at 5.056 ns against a mean of 4.457 ns. At slow,
+sign-off has its clock at 4.438 ns, 0.185 ns after the mean.
 
 The register clock pins behind the two clocks are counted below.
 
@@ -586,8 +591,8 @@ The register clock pins behind the two clocks are counted below.
    :widths: 40 30 30
 
    * - Clock
-     - Register clock pins, run 15
-     - Registers on port paths, run 15
+     - Register clock pins, run 18
+     - Registers on port paths, run 18
    * - ``clk``
      - 4,665
      - 83
@@ -598,33 +603,34 @@ The register clock pins behind the two clocks are counted below.
 Slack
 =====
 
-The worst slack of each mode in run 15 is listed below. Hold is given at
+The worst slack of each mode in run 18 is listed below. Hold is given at
 slow as well as at fast, because the two corners set it on different paths.
-At slow the worst hold path is a scan path between two registers of the top
-level (``_8216_`` to ``_7790_/SCD``), and at fast it is the path from
-``scan_in[0]``. Setup and hold are met at every corner. The worst setup path
-lies inside ``u_norm``, from ``_8956_/Q`` to ``_8776_/D``.
+At slow the worst hold path is a scan path from a register of lane 0 to a
+register of the top level (``g_lane[0].u_lane/_18916_`` to
+``_7779_/SCD``), and at fast it is the path from ``scan_in[0]``. Setup and
+hold are met at every corner. The worst setup path lies inside ``u_norm``,
+from ``_8956_/Q`` to ``_8776_/D``.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Mode
-     - Setup at slow, run 15 (ns)
-     - Hold at slow, run 15 (ns)
-     - Hold at fast, run 15 (ns)
+     - Setup at slow, run 18 (ns)
+     - Hold at slow, run 18 (ns)
+     - Hold at fast, run 18 (ns)
    * - ``func``
-     - 0.016
-     - 0.092
-     - 0.047
+     - 0.017
+     - 0.099
+     - 0.045
    * - ``shift``
-     - 13.921
-     - 0.092
-     - 0.047
+     - 13.992
+     - 0.099
+     - 0.045
    * - ``bist``
-     - 0.016
-     - 0.092
-     - 0.047
+     - 0.017
+     - 0.099
+     - 0.045
 
 The slack of the port paths against the budgets of section `Port budgets`_
 is listed below for the ``func`` mode, whose figures the ``bist`` mode
@@ -638,29 +644,29 @@ slack at fast. The worst setup path from ``dmd_*`` ends on a port register
    :widths: 40 30 30
 
    * - Ports
-     - Setup at slow, run 15 (ns)
-     - Hold at fast, run 15 (ns)
+     - Setup at slow, run 18 (ns)
+     - Hold at fast, run 18 (ns)
    * - ``dmd_*``
-     - 1.737
-     - 0.256
+     - 1.722
+     - 0.259
    * - ``frm_*``
-     - 2.216
-     - 0.264
+     - 2.241
+     - 0.267
    * - ``ring_in_*``
-     - 13.921
+     - 13.992
      - 0.205
    * - ``ring_out_*``
-     - 18.417
-     - 0.266
+     - 18.400
+     - 0.267
    * - ``scan_in[*]``
-     - 0.488
-     - 0.047
+     - 0.656
+     - 0.045
    * - ``scan_out[*]``
-     - 2.250
-     - 0.355
+     - 2.133
+     - 0.356
    * - ``bist_done``, ``bist_fail``
-     - 2.682
-     - 0.265
+     - 2.678
+     - 0.263
 
 ------------
 Port budgets
@@ -833,7 +839,7 @@ Scan
 ----
 
 Each flop is on one of eight scan chains, stitched by placement after
-synthesis. The chains and their lengths on the final netlist of run 15 are
+synthesis. The chains and their lengths on the final netlist of run 18 are
 listed below. ``scan_out`` is tied to 0 in the RTL, so the chains exist only
 in the netlist, which also gives the order of the flops on each chain.
 
@@ -845,7 +851,7 @@ in the netlist, which also gives the order of the flops on each chain.
      - Clock
      - Input
      - Output
-     - Flops, run 15
+     - Flops, run 18
    * - 0
      - ``clk``
      - ``scan_in[0]``
@@ -905,7 +911,7 @@ A shift runs as follows.
 #. A bit applied to a chain's input appears at its output after as many
    cycles of its clock as the chain has flops.
 
-The result of the shift simulation on the final netlist of run 15 is given
+The result of the shift simulation on the final netlist of run 18 is given
 below.
 
 .. list-table::
@@ -913,7 +919,7 @@ below.
    :widths: 40 60
 
    * - Check
-     - Result, run 15
+     - Result, run 18
    * - shift of a 200-bit pattern through each chain at 25 MHz
      - all eight chains passed, with each bit in order
 
@@ -950,7 +956,7 @@ of macros at a time. The sequence below starts from normal operation with
 
 A test is started again from its first group by a new edge on ``bist_start``
 (low for at least 3 ``clk`` cycles first). The simulation on the final
-netlist of run 15 gave the results below. The planted fault holds bit 5 of
+netlist of run 18 gave the results below. The planted fault holds bit 5 of
 the read data of lane 0's first trace macro at 0.
 
 .. list-table::
@@ -958,7 +964,7 @@ the read data of lane 0's first trace macro at 0.
    :widths: 40 60
 
    * - Item
-     - Result, run 15
+     - Result, run 18
    * - run time, ``bist_start`` edge to ``bist_done`` high
      - 26,108 ``clk`` cycles (217.6 us)
    * - good macros
@@ -975,41 +981,43 @@ Power
 
 Full load is back-to-back 8,192-channel traces with every macro cycling,
 quarter load one such trace in four trace slots, and idle no traces with the
-ring clock running. The figures of run 15 are listed below, at the typical
+ring clock running. The figures of run 18 are listed below, at the typical
 corner on the final netlist with its extracted parasitics. The standard-cell
-figures come from the project's power script, which ``make checks`` and
-``make power`` both ran on the final database with the same result, and the
-whole-block figures from sign-off.
+figures come from the project's power script as ``make power`` ran it on the
+final database, and the whole-block figures from sign-off.
+
+The power-ratio script of ``make checks`` gave the same standard-cell
+figures in run 18.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 18 16 10 34
 
    * - Load
-     - Power, run 15 (mW)
-     - Share of full load, run 15
+     - Power, run 18 (mW)
+     - Share of full load, run 18
      - Limit
      - Activity
    * - idle, standard cells
-     - 4.73
-     - 11.3%
+     - 4.64
+     - 11.1%
      - 15%
      - bench run ``test=idle``, 4,000 ``clk`` cycles from 1,000 cycles after
        the main reset ends (cycles 1,038 to 5,038)
    * - quarter, standard cells
-     - 14.34
-     - 34.4%
+     - 14.24
+     - 34.3%
      - 40%
      - bench run ``test=quarter``, four trace slots from the first
        start-of-trace (cycles 389 to 19,013)
    * - full, standard cells
-     - 41.59
+     - 41.51
      - 100%
      -
      - bench run ``test=workload``, three trace slots from the second
        start-of-trace (cycles 5,044 to 19,012)
    * - full, whole block
-     - 43.24
+     - 43.15
      -
      -
      - bench run ``test=workload``, whole run (245.2 us)
@@ -1019,7 +1027,7 @@ whole-block figures from sign-off.
      -
      - as above
    * - of which clock network
-     - 17.39
+     - 17.29
      -
      -
      - as above
@@ -1035,9 +1043,9 @@ the port (all fourteen for ``A_MEN``, the two histogram macros for
    :widths: 28 24 24 24
 
    * - Signal
-     - Idle, run 15
-     - Quarter, run 15
-     - Full, run 15
+     - Idle, run 18
+     - Quarter, run 18
+     - Full, run 18
    * - ``clk``
      - 2.0000 (0.50)
      - 2.0000 (0.50)
@@ -1075,7 +1083,7 @@ works round a fault in the SAIF tracing of Verilator. The two sources rest
 on different activity. Sign-off averages the whole workload run of
 245.2 us, while the power script takes only its three trace slots from
 42.0 us to 158.4 us. The standard-cell part of the sign-off figure
-(34.49 mW) is lower than the full-load figure of the power script, and the
+(34.40 mW) is lower than the full-load figure of the power script, and the
 difference has not been analyzed. Leakage was measured at typical only.
 
 ``make power`` also estimates the SRAM power in each window, in two ways.
@@ -1092,25 +1100,25 @@ The block figures add the standard-cell power of the same window.
    :widths: 20 20 20 20 20
 
    * - Load
-     - SRAM by analysis, run 15 (mW)
-     - SRAM by accesses, run 15 (mW)
-     - Block by analysis, run 15 (mW)
-     - Block by accesses, run 15 (mW)
+     - SRAM by analysis, run 18 (mW)
+     - SRAM by accesses, run 18 (mW)
+     - Block by analysis, run 18 (mW)
+     - Block by accesses, run 18 (mW)
    * - idle
      - 0.005
      - 0.005
-     - 4.737
-     - 4.737
+     - 4.643
+     - 4.643
    * - quarter
      - 0.620
      - 6.564
-     - 14.959
-     - 20.902
+     - 14.864
+     - 20.807
    * - full
      - 14.963
      - 31.402
-     - 56.555
-     - 72.995
+     - 56.472
+     - 72.912
 
 The two estimates differ by a factor of two at full load, and sign-off's
 macro figure of 8.75 mW over the whole workload run is lower than either.
@@ -1118,24 +1126,24 @@ None of them has been compared with a measured macro. At idle the SRAM power
 is leakage alone, because no enable is raised.
 
 In the breakdown by clock-network group, the ungated part of the ``clk``
-tree (208 cells) draws 3.46 mW in every window, which is 73% of the idle
+tree (210 cells) draws 3.36 mW in every window, which is 72% of the idle
 standard-cell power. The ungated registers of ``clk`` add 0.80 mW.
 
 The power table names the files that it read by their md5 checksums. Those
-of run 15 are listed below.
+of run 18 are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - File
-     - md5, run 15
+     - md5, run 18
    * - final database
-     - ``8af9cb245e019888e20aad113b06bf65``
+     - ``a7e04e7b2ec919bc8693b90f32b790be``
    * - final netlist
-     - ``aac193af9d5dc1df2aca05ea07f3153c``
+     - ``14c6ed13dd3231980412b66899d0cfdc``
    * - extracted parasitics
-     - ``255ca27fee807c906147b09eb3a53028``
+     - ``e4bfad4abf1161c428df9c5ddd0f77dd``
 
 --------------
 Hand-off views
@@ -1143,14 +1151,14 @@ Hand-off views
 
 The views are written from the final database into ``build/views`` by the
 commands below, and ``make views`` writes all of them. None is committed.
-For run 15, ``make views`` wrote every file in the table from the run's
+For run 18, ``make views`` wrote every file in the table from the run's
 final database, and ``make check-views`` passed. The check found the same
 114 ports (the 112 signal pins and the two supplies) in the netlists, the
 LEF, the GDS pin labels and each of the three Liberty files, and the two
 clocks as clock pins in the LEF and in each Liberty file. It also failed on
 its case with a renamed LEF pin, as it must. Each of the three Liberty
-sessions of run 15 reported 272 drivers that the SPEF view leaves
-unannotated, where sign-off's own extraction left none of the 47,649 loaded
+sessions of run 18 reported 272 drivers that the SPEF view leaves
+unannotated, where sign-off's own extraction left none of the 47,643 loaded
 nets without parasitics. These nets were not examined. The figures in these
 notes were not read from the views.
 
@@ -1201,47 +1209,63 @@ views pair it with the standard cells at 1.32 V and -40 C.
 Open items
 ----------
 
-Run 15 left the item below open. It is the failed item of the electrical
-check of sign-off, and it is named in the pending list of sign-off.
+Sign-off's pending list is empty for run 18.
+
+The load item that run 15 left open is closed. That run failed one register
+output at slow (``_8410_/Q``, which holds ``beat_ch0[8]``, 300.5 fF against
+300 fF). The repair round had passed it, because OpenSTA's violation count
+treats an excess under about 1 fF as zero. The repair round now holds each
+output's largest load over the corners to 99% of the output's own Liberty
+limit. In run 18 no pin is over its slew, load or fanout limit at any
+corner. The closest load at slow is 62.17 fF against 64 fF (``A_DOUT[47]``
+of lane 0's tap macro 0).
+
+Setup is met with 0.017 ns at slow, and hold at every corner, with 0.045 ns
+at fast and 0.099 ns at slow. The macro pin closest to its slew limit at
+slow is ``A_DIN[54]`` of lane 0's trace macro 1, at 0.575 ns against
+0.595 ns. The worst register clock-pin slew is 106.6 ps at typical against
+150 ps.
+
+One fault of the repair round is open, and its cause is not known. The
+resizer can stop with RSZ-0074 when it fails to build a tree from the global
+routes of a net. The round then ends that step and goes on, and a stopped
+setup repair is made again by sizing alone. In run 18 this happened three
+times, listed below. The round still ended with no miss on its own
+extraction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 40 40
 
-   * - Item
-     - Figure, run 15
-     - Limit
-   * - register output load
-     - 1 register output at slow in every mode: ``_8410_/Q`` 300.5 fF. The
-       register holds ``beat_ch0[8]``. The same pin is within the limit at
-       typical and fast.
-     - 300 fF (the cell's Liberty)
+   * - Round
+     - Step, run 18
+     - Net, run 18
+   * - 3
+     - setup repair (``repair_timing``)
+     - ``u_norm/_2766_``
+   * - 3
+     - second ``repair_design``
+     - ``g_lane[0].u_lane/_06918_``, a local net with three pins
+   * - 4
+     - second ``repair_design``
+     - ``g_lane[0].u_lane/_06918_``
 
-The repair round, which runs before sign-off, extracts the same parasitics
-as sign-off. Its load check in OpenSTA takes the rising pin capacitance of
-the loads and passed the net, while sign-off takes the larger of the rising
-and falling capacitance.
-
-The setup, port-register spread and two of the three register loads that
-run 14 left open were met in run 15. Setup is met with 0.016 ns at slow, and
-hold at every corner, with 0.047 ns at fast and 0.092 ns at slow. No macro
-pin is over its slew limit, and the closest at slow is 0.576 ns against
-0.595 ns (``A_REN`` of lane 0's trace macro 0). The worst register
-clock-pin slew is 105.7 ps at typical against 150 ps.
-
-Every script of ``make checks`` passed in run 15: the scan shift, the
+Every script of ``make checks`` passed in run 18: the scan shift, the
 four-state check after reset, the memory test, the power ratios, the gated
-flops (96.7%), the outline, the TopMetal2 check and the clock slew. The
-clock-slew script reported that it does not apply, because the constraints
-set no clock-path transition limit. The clock pins are therefore held only
-to their Liberty limits, which sign-off checks.
+flops (96.7%), the outline, the TopMetal2 check and the clock slew.
 
-The following were not checked in run 15.
+The clock-slew script does not apply, because the constraints set no
+clock-path transition limit. The clock pins are therefore held only to
+their Liberty limits, which sign-off checks.
+
+The following were not checked in run 18.
 
 - The kit's density rules were not run, and DRC and LVS treat the macros
-  as black boxes. The kit's extra DRC rules, which sign-off leaves out above
-  10,000 cells, passed on run 15's GDS in a run of their own
-  (``make drc-extra``).
+  as black boxes.
+- The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
+  were started on run 18's GDS in a run of their own (``make drc-extra``)
+  and had not ended when these notes were written. They passed on run 15's
+  GDS.
 - TM2.bR over the block depends on the chip's TopMetal2 and can only be
   checked at chip level. The block itself draws no TopMetal2 shape.
 - Equivalence was checked with ``scan_en`` and ``test_mode`` at 0 only, and
@@ -1255,14 +1279,14 @@ The following were not checked in run 15.
 Sources of the figures
 ----------------------
 
-The figures of these notes were taken from run 15 as listed below.
+The figures of these notes were taken from run 18 as listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Figures
-     - Source in run 15
+     - Source in run 18
    * - boxes, pins, straps, TopMetal2 shapes
      - the final database, read with OpenROAD (``read_db``) for these notes,
        and its GDS
@@ -1273,7 +1297,8 @@ The figures of these notes were taken from run 15 as listed below.
    * - IR drop, whole-block power
      - the IR-drop and power checks of sign-off
    * - standard-cell power ratios
-     - the power-ratio script of ``make checks``
+     - the power-ratio script, which ``make power`` and ``make checks`` both
+       run
    * - activity, SRAM estimates, clock-network breakdown, checksums
      - the power table of ``make power`` on the final database
    * - scan chains, memory test

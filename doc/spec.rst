@@ -764,10 +764,10 @@ clocked, and the register file writes through gates.
 
 Yosys ``clockgate`` with ``sg13g2_slgcp_1`` gates every register bank with an
 enable, and at least 90% of flops must sit behind a gate. On the final
-netlist of run 15, 4,861 of the 5,025 flops (96.7%) sit behind a gate. The
+netlist of run 18, 4,861 of the 5,025 flops (96.7%) sit behind a gate. The
 bench's idle, quarter and workload runs on that netlist put idle
-standard-cell power at 11.3% and quarter-load power at 34.4% of full load
-(4.73 and 14.34 of 41.59 mW at typical, run 15).
+standard-cell power at 11.1% and quarter-load power at 34.3% of full load
+(4.64 and 14.24 of 41.51 mW at typical, run 18).
 
 ----------------------
 Floorplan and clocking
@@ -925,8 +925,11 @@ register with no gate that can climb moves instead to the nearest leaf net
 within 200 um that has the same clock source, room under the fanout limit
 and a buffer that arrives at most 0.3 ns after the mean. The repair round
 repeats until its own extraction, which uses sign-off's rules, shows no
-setup, hold, slew, capacitance or fanout miss and no port-path register
-more than 0.45 ns from the mean, with at most five repairs.
+setup, hold, slew, capacitance or fanout miss, no output whose largest
+load over the corners is above 99% of its Liberty limit, and no port-path
+register more than 0.45 ns from the mean, with at most five repairs. The
+load is read net by net, because OpenSTA's violation count passes an
+excess of under about 1 fF that sign-off fails.
 
 The timing modes are these.
 
@@ -1015,8 +1018,8 @@ net at those six points.
 
 The static IR limit is 2% per rail at 1.25 times full-load power. The
 workload run is full load, so the limit at its power is 2% / 1.25 = 1.6%,
-19.2 mV at 1.2 V. In run 15 sign-off measured 5.58 mV (0.465%) on VDD and
-5.46 mV (0.455%) on VSS at the workload's power of 43.24 mW, which is 29% of
+19.2 mV at 1.2 V. In run 18 sign-off measured 5.52 mV (0.460%) on VDD and
+5.41 mV (0.451%) on VSS at the workload's power of 43.15 mW, which is 29% of
 that limit.
 
 ----
@@ -1028,7 +1031,7 @@ Every flop is on a scan chain. Eight chains are stitched by placement, chains
 ``scan_in[i]`` and ``scan_out[i]``. Both clocks shift at 25 MHz. Clock gates
 take ``scan_en`` on their test enable, and ``test_mode`` selects the raw
 reset past each synchronizer. The chain lengths are set by scan insertion.
-On the final netlist of run 15, chains 0 to 5 hold 667 flops each, chain 6
+On the final netlist of run 18, chains 0 to 5 hold 667 flops each, chain 6
 holds 663 and chain 7 holds 360 (5,025 in all). ``scan_out`` is tied to 0 in
 the RTL, because the chains exist only after the flow stitches them.
 
@@ -1242,3 +1245,13 @@ or a failing test, and its commit message names that reason. Changes to the
 synthesis script, constraints and flow are not RTL changes; the synthesis
 script keeps the histogram collars' registers and the lane enable flops
 apart (run 09).
+
+-------
+Release
+-------
+
+Release 1.0 is commit 79cb7a7, with the RTL of the freeze. Run 18 built it
+from a clean clone of that commit with ``make signoff`` at 8 threads and
+ended ``SIGNOFF PASS`` with every one of the project's own checks passing.
+The release run of the sign-off command on the same build ended
+``SIGNOFF PASS`` with 30 checks passed, the record of run 18 included. Run 18's record in runs/ gives the lines of both runs.

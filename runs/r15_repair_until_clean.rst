@@ -88,6 +88,11 @@ the load pins' rising capacitance, while sign-off takes the larger of rise
 and fall. On the macro output of the sixth start the flow read
 0.0637 to 0.0641 pF (``report_net``) and reported no violation.
 
+Run 17 showed that this cause is wrong for ``_8410_/Q``: the flow's own
+extraction reads that net over 300 fF with either load, and OpenSTA's
+report of the net fails it. The violation count that the round used
+treats an excess under about 1 fF as zero.
+
 Repair rounds of the seventh start
 ----------------------------------
 

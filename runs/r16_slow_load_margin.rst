@@ -10,6 +10,10 @@ its limit. Run 16 read the round's slow extraction at 1.1312 times nominal
 capacitance (1% above sign-off's 1.12), so that such a net would count as a
 miss and be buffered (commit 4e13b9d).
 
+Run 17 later found the real cause: OpenSTA's violation count treats an
+excess under about 1 fF as zero, while the flow's extraction reads the net
+over 300 fF with either load.
+
 The run used a clean clone of commit 4e13b9d whose base-flow results were
 copied from run 15's build (the same base-flow inputs), at 8 threads.
 

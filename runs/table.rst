@@ -153,6 +153,24 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - not read
      - not measured
+   * - 17 load check, trial
+     - 7975428
+     - sign-off
+     - 0.017
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 766,350
+   * - 18 release 1.0
+     - 7975428
+     - sign-off, PASS
+     - 0.017
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 766,350
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -160,11 +178,13 @@ after a ring reset; run 08 used the RTL of commit cf89072, and runs 09 and
 10 the frozen RTL of commit 7975428. Run 09 lists only its first pass of the
 repair round; its other passes are in its record. Runs 12 to 14 used the
 frozen RTL too, with cmc_norm kept as a module in synthesis, and so did
-runs 15 and 16; run 15's row is its seventh start of the repair round, and
-run 16's figures are the repair round's own last extraction. Run 12's figures
-are the flow's own at global route; those of runs 13 to 15 come from the
+runs 15 to 18; run 15's row is its seventh start of the repair round, and
+run 16's figures are the repair round's own last extraction. Run 17 ran
+the repair round on a copy of run 15's base database, and run 18 is the
+clean-checkout run of release 1.0, whose layout equals run 17's. Run 12's figures
+are the flow's own at global route; those of runs 13 to 15, 17 and 18 come from the
 sign-off command, and their TNS is the sum over the missing endpoints. Runs
-13 to 16 ran at 8 threads. Run 06 itself was made with the configuration of commit
+13 to 18 ran at 8 threads. Run 06 itself was made with the configuration of commit
 3169433. Run 04 checked the sources only (bench, coverage, mutants) and has no
 layout figures. Runs 05 F1 and M1 were timed by an OpenROAD session on the
 flow's extraction with both corners loaded; run 06 by the sign-off command,

@@ -15,63 +15,60 @@ and an RTL memory test drives the BIST ports of the fourteen SRAM macros.
 histograms orange, gains unit light orange, clock tree yellow, other logic
 grey, macros dark grey](runs/layout.png)
 
-The picture is the final database of run 15 (4,924.8 x 1,001.7 um die),
+The picture is the final database of run 18 (4,924.8 x 1,001.7 um die),
 after the repair round, made by `make picture`.
 
-**The design is not signed off.** The best whole sign-off run (run 15,
-`make signoff SIGNOFF_ARGS=--record` at the pinned 8 threads, flow of
-commit e48fbec, which the current flow equals) ended `SIGNOFF FAIL` with
-28 checks passed and one item failed: one register output drives 300.5 fF
-at slow against its 300 fF limit (`_8410_/Q`). That item stands in
-signoff/pending with its cause. Setup (+0.016 ns), hold (+0.047 ns), port
-skew, clock-pin slew, routing, DRC and LVS pass, and all eight of the
-project's own scripts passed. The run's clone was made at commit a417d25
-for the base flow and fast-forwarded to e48fbec before the repair round;
-no base-flow input differs between the two (runs/r15_repair_until_clean.rst).
-**RTL freeze is declared at commit 7975428** (see the specification,
-section RTL freeze). There is no release: a release needs every item
-closed.
+**The design is signed off, as release 1.0 at commit 79cb7a7.** Run 18,
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 79cb7a7
+at the pinned 8 threads, ended `SIGNOFF PASS cmc: 29 passed`, and all
+eight of the project's own scripts passed. signoff/pending is empty. The
+release run, `signoff run signoff/cmc.toml --release` on the same build
+after the record of run 18 was committed (commit f4fa39f, which changes
+runs/signoff.csv only), ended `SIGNOFF PASS cmc: 30 passed`. `make views`,
+`make check-views`, `make power`, `make picture` and `make drc-extra` ran
+on the same build (runs/r18_release.rst). **RTL freeze is declared at
+commit 7975428** (see the specification, section RTL freeze).
 
 ## Targets and measured figures
 
 The table below holds each target of the specification against the latest
 measured figure and the run that made it. Runs are recorded in runs/.
-Figures marked 15 come from run 15 and from the project's own scripts on
+Figures marked 18 come from run 18 and from the project's own scripts on
 its layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | +0.016 ns (func, bist) | 15 |
-| Hold at every corner, uncertainty 50 ps | slack >= 0 | 0.047 ns (fast) | 15 |
-| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 15 (`test=workload`) |
-| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 15 |
-| Full traces checked against the model | >= 3 | 5 | 15 |
-| Starting utilization | 52% | 52.0% | 15, scripts/outline.sh |
-| Outline | 5:1, die at most 4,933,200 um2 | 4.994:1, 4,933,172 um2 | 15 |
-| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.46% (5.58 mV) at 43.24 mW | 15 |
-| Flops behind clock gates | >= 90% | 96.7% (4,861 of 5,025) | 15, scripts/gated_flops.sh |
-| Idle standard-cell power / full load | <= 15% | 11.3% (4.73 of 41.59 mW) | 15, scripts/power_ratio.sh |
-| Quarter load / full load | <= 40% | 34.4% (14.34 mW) | 15, scripts/power_ratio.sh |
+| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | +0.017 ns (func, bist) | 18 |
+| Hold at every corner, uncertainty 50 ps | slack >= 0 | 0.045 ns (fast) | 18 |
+| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 18 (`test=workload`) |
+| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 18 |
+| Full traces checked against the model | >= 3 | 5 | 18 |
+| Starting utilization | 52% | 52.0% | 18, scripts/outline.sh |
+| Outline | 5:1, die at most 4,933,200 um2 | 4.994:1, 4,933,172 um2 | 18 |
+| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.46% (5.52 mV) at 43.15 mW | 18 |
+| Flops behind clock gates | >= 90% | 96.7% (4,861 of 5,025) | 18, scripts/gated_flops.sh |
+| Idle standard-cell power / full load | <= 15% | 11.1% (4.64 of 41.51 mW) | 18, scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 34.3% (14.24 mW) | 18, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
-| Clock-pin slew at typical | <= 150 ps | 105.7 ps | 15 |
-| Port-path registers from the mean clock arrival | <= 0.5 ns | 0.437 ns | 15 |
-| Slew and load at every pin | Liberty's limits | load on 1 register output (300.5 fF, limit 300); no macro pin over | 15 |
-| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,223 after synthesis | 15 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 15 |
-| Coverage, lines / branches | 90% | 99.1% / 98.5% | 15 |
-| TopMetal2 shapes in the block | none | none | 15, scripts/tm2.py |
-| Scan chains shifted on the final netlist | eight | eight (667 x 6, 663, 360 flops) | 15, scripts/scan_shift.sh |
-| Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 15, scripts/bist_netlist.sh |
-| DRC (main rules), LVS, RTL comparison | clean, equal | clean, equal | 15 |
+| Clock-pin slew at typical | <= 150 ps | 106.6 ps | 18 |
+| Port-path registers from the mean clock arrival | <= 0.5 ns | 0.438 ns | 18 |
+| Slew and load at every pin | Liberty's limits | no pin over | 18 |
+| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,223 after synthesis | 18 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 18 |
+| Coverage, lines / branches | 90% | 99.1% / 98.5% | 18 |
+| TopMetal2 shapes in the block | none | none | 18, scripts/tm2.py |
+| Scan chains shifted on the final netlist | eight | eight (667 x 6, 663, 360 flops) | 18, scripts/scan_shift.sh |
+| Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 18, scripts/bist_netlist.sh |
+| DRC (main rules), LVS, RTL comparison | clean, equal | clean, equal | 18 |
 
-The power ratios come from the final netlist of run 15 with the repair
+The power ratios come from the final netlist of run 18 with the repair
 round's extracted parasitics at the typical corner, and the activity of the
 bench runs `test=idle`, `test=quarter` and `test=workload` dumped by
 Verilator 5.046 from a copy of the bench with one added statement
 (`ring_clk = 1'b0;` ahead of the ring clock's first delay) that works round
 a Verilator fault in SAIF tracing; the script records the windows and the
 files' checksums. `make power` adds the breakdown by clock-network group
-and the activity behind each figure. Sign-off's own power figure (43.24 mW)
+and the activity behind each figure. Sign-off's own power figure (43.15 mW)
 uses its workload window and is not the same figure as the script's full
 load.
 
@@ -88,24 +85,30 @@ setup within 0.02 ns of the extracted figure (run 13, -0.17 against
 `make signoff`, which repeats until its own extraction shows no miss;
 the RTL comparison of the final netlist; setup and hold in every mode at
 every corner; port skew; clock-pin slew; the macros' pin limits; idle and
-quarter-load power; every one of the project's own checks; the hand-off
-views and their cross-check; CI in about 10 minutes.
+quarter-load power; slew, load and fanout at every pin; every one of the
+project's own checks; the hand-off views and their cross-check; CI in
+about 10 minutes.
 
-Open, in signoff/pending: the load on one register output, 300.5 fF
-against 300 fF at slow. The repair round's extraction equals sign-off's,
-but OpenSTA's load check reads the loads' rising pin capacitance and
-passed the net, while sign-off reads the larger of rise and fall. Reading
-the round's slow extraction 1% higher (run 16) left the rounds without
-convergence (setup -0.071 ns after five repairs) and was dropped; a
-targeted buffer on that net was not tried. The repair round's setup
-repair can stop with RSZ-0074 on a route that misses a pin; it is then
-made again by sizing alone, and the cause is not known.
+Open: nothing stands in signoff/pending. The last item, one register
+output at 300.5 fF against 300 fF in run 15, was closed in the repair
+round: OpenSTA's violation count treats an excess under about 1 fF as
+zero, so the round now reads every output's largest load over the corners
+against 99% of its own Liberty limit (runs/r17_load_check.rst). The
+repair round's resizer commands can stop with RSZ-0074 on a route that
+misses a pin (run 18: the setup repair of round 3, and the second
+electrical repair of rounds 3 and 4); the round's next extraction judges
+what they left, and the cause is not known. A round's estimate reads
+setup 1.2 to 1.7 ns better than the next extraction after the first
+round; this gap was not analysed.
 Lane placement regions are not implemented, because the placer diverges
 with any region beside fourteen macros (run 03); the gains unit is kept
 north of the histogram macros by a move after global placement instead.
 The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
-passed on run 15's GDS (`make drc-extra`, 3,537 s on one core), as on
-runs 13 and 14; density rules were not checked.
+were started on run 18's GDS (`make drc-extra`) and had not ended when
+this was written; they passed on run 15's GDS. Density rules were not
+checked. Eight mutants survive the bench (4 of 30 over all modules, 4 of
+20 in control logic, above the specification's 85% and 70%); run 04's
+record gives why no legal stimulus shows them at the ports.
 
 ## Building
 
