@@ -1253,6 +1253,8 @@ extraction.
 Every script of ``make checks`` passed in run 18: the scan shift, the
 four-state check after reset, the memory test, the power ratios, the gated
 flops (96.7%), the outline, the TopMetal2 check and the clock slew.
+The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
+passed on the GDS of run 18 in a run of their own (``make drc-extra``).
 
 The clock-slew script does not apply, because the constraints set no
 clock-path transition limit. The clock pins are therefore held only to
@@ -1262,10 +1264,6 @@ The following were not checked in run 18.
 
 - The kit's density rules were not run, and DRC and LVS treat the macros
   as black boxes.
-- The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
-  were started on run 18's GDS in a run of their own (``make drc-extra``)
-  and had not ended when these notes were written. They passed on run 15's
-  GDS.
 - TM2.bR over the block depends on the chip's TopMetal2 and can only be
   checked at chip level. The block itself draws no TopMetal2 shape.
 - Equivalence was checked with ``scan_en`` and ``test_mode`` at 0 only, and

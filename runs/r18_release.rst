@@ -163,9 +163,14 @@ the same clone. The power table (build/power/power_table.rpt) reads:
 
 The SRAM figures (marked) are estimates from the kit's typical macro
 Liberty. The views' check passed all ten comparisons (114 pins, 2 clocks)
-and failed on its renamed-pin case as it must. ``make drc-extra`` (the
-kit's extra DRC rules) was started on this run's GDS and had not ended
-when this record was written.
+and failed on its renamed-pin case as it must. The kit's extra DRC rules
+(``make drc-extra``) passed on this run's GDS, with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4208 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+            note: density was not checked
 
 What failed or went unchecked
 -----------------------------
