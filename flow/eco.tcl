@@ -766,9 +766,11 @@ for {set round 1} {1} {incr round} {
     dict set connections [$net getName] [net_pins $net]
   }
 
-  # Fresh guides for every net. The stored ones predate the antenna diodes
-  # and the climbed clock pins, and the resizer stopped on a net whose
-  # route missed a pin (GRT-0703, run 12).
+  # Congestion report, and the start of incremental routing. On the routed
+  # block global_route routes no net, because every net already has wires,
+  # so no guide is renewed here. The resizer therefore sees no global route
+  # for the nets that it edits, which is the cause of RSZ-0074 (run 18's
+  # repair estimate record).
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start_$round.rpt
   global_route -start_incremental
 

@@ -283,7 +283,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 estimate_parasitics -placement
 global_connect
 set pins [lindex [clock_cone $free_net] 0]
-utl::info FLW 942 [format "free branch: %d registers at %s, mean %.3f ns; %d delay buffers out, %d of %d buffers resized; %d common stages, %d stages below %d gates and in front of %d free subtrees; mean %.3f ns, %s" \
+utl::info FLW 946 [format "free branch: %d registers at %s, mean %.3f ns; %d delay buffers out, %d of %d buffers resized; %d common stages, %d stages below %d gates and in front of %d free subtrees; mean %.3f ns, %s" \
   [llength $pins] $range_before $target $removed $resized [llength $free_buffers] [llength $common] $added [dict size $groups] [llength $free_roots] [mean_arrival $pins] [arrival_range $pins]]
 
 # =============================================================================

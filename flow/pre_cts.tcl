@@ -17,7 +17,7 @@ foreach iterm [$clk_net getITerms] {
   lappend free_sinks $iterm
 }
 if {[llength $free_sinks] == 0} {
-  utl::error FLW 940 "no free clk sinks on [$clk_net getName]"
+  utl::error FLW 944 "no free clk sinks on [$clk_net getName]"
 }
 
 set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -41,6 +41,6 @@ $free_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 $free_buffer setPlacementStatus PLACED
 global_connect
 
-utl::info FLW 941 [format "free branch: %d sinks below clk_free_buf at (%.1f, %.1f) um" $count \
+utl::info FLW 945 [format "free branch: %d sinks below clk_free_buf at (%.1f, %.1f) um" $count \
   [expr {$sum_x / $count / double([$block getDbUnitsPerMicron])}] \
   [expr {$sum_y / $count / double([$block getDbUnitsPerMicron])}]]
