@@ -69,7 +69,8 @@ $(FLOOR_ODB): $(SYNTH_ODB) flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl f
               flow/make_tracks.tcl flow/scan_replace.tcl
 	$(ORFS) do-floorplan
 
-$(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/post_global_place.tcl flow/place_repair.tcl
+$(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/post_global_place.tcl flow/place_repair.tcl \
+              flow/spares.tcl
 	$(ORFS) do-place
 
 $(CTS_ODB): $(PLACE_ODB) flow/pre_cts.tcl flow/post_cts.tcl flow/clock_repair.tcl constraints/cmc.sdc

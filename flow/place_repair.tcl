@@ -72,6 +72,14 @@ foreach name {u_gate_lane[0] u_gate_lane[1] u_gate_end u_gate_bist} {
 detailed_placement
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# The groups go in before the clock tree and routing, so that their tie
+# nets are routed with the rest, and every later repair works around them.
+source [file join [file dirname [info script]] spares.tcl]
+
+# =============================================================================
 # Electrical and setup repair
 # =============================================================================
 

@@ -13,7 +13,7 @@ PLACED_ODB     ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 CHECKS_ROAD    := openroad -exit -no_init -threads 4
 PYTHON_EXE     ?= python3
 
-CHECK_NAMES := scan_shift x_check bist_netlist power_ratio gated_flops outline tm2 clock_slew
+CHECK_NAMES := scan_shift x_check bist_netlist power_ratio gated_flops outline tm2 clock_slew spare_reach
 
 .PHONY: checks checks-placed checks-cases $(addprefix check-case-,$(CHECK_NAMES))
 
@@ -32,6 +32,7 @@ checks:
 	scripts/outline.sh      $(CHECKS_ODB)                             || status=1; \
 	$(PYTHON_EXE) scripts/tm2.py $(CHECKS_GDS)                        || status=1; \
 	scripts/clock_slew.sh   constraints/cmc.sdc $(CHECKS_ODB) $(CHECKS_SPEF) || status=1; \
+	scripts/spare_reach.sh  $(CHECKS_ODB)                             || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -115,4 +116,18 @@ check-case-tm2:
 check-case-clock_slew:
 	$(call expect_failure,scripts/clock_slew.sh tests/cases/clock_slew_tight.sdc $(PLACED_ODB) placement $(CHECKS_DIR)/case_clock_slew,clock_slew,over the limit)
 
+# Spare groups exist only from detailed placement on, so this case edits the
+# final layout
+check-case-spare_reach:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_CASE=tests/cases/spare_reach_group_removed.tcl \
+	  CHECK_OUTPUT=$(CHECKS_DIR)/case_spare_reach.odb $(CHECKS_ROAD) scripts/write_design.tcl \
+	  > $(CHECKS_DIR)/case_spare_reach.odb.log 2>&1
+	$(call expect_failure,scripts/spare_reach.sh $(CHECKS_DIR)/case_spare_reach.odb $(CHECKS_DIR)/case_spare_reach,spare_reach,cells beyond 250 um)
+
 checks-cases: $(addprefix check-case-,$(CHECK_NAMES))
+
+# The integration notes' table of spare groups, from the final layout
+.PHONY: spare-table
+spare-table:
+	CHECK_ODB=$(CHECKS_ODB) SPARE_TABLE=doc/spare_groups.rst $(CHECKS_ROAD) scripts/spare_reach.tcl
