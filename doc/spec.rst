@@ -1401,6 +1401,213 @@ synthesis script, constraints and flow are not RTL changes; the synthesis
 script keeps the histogram collars' registers and the lane enable flops
 apart (run 09).
 
+-------------------------------
+Spare cells and metal-only ECOs
+-------------------------------
+
+The block holds groups of spare cells spread through its logic, so that a
+small functional fix after tape-out can be made in the metal and via layers
+alone. Each group is complete on its own, because a fix is built from the
+cells of the one group nearest the logic that it changes.
+
+Group contents
+==============
+
+Every group holds the 16 cells below. The mix follows the fixes that this
+design is likely to need. A configuration bit needs a flop with reset and a
+gate or mux to apply it. A gate on an SRAM or clock-gate enable needs an
+AND, a NAND or NOR with an inverter, or an AND-OR for a second term. A mux
+in a lane's data path needs a 2:1 mux. One more register stage needs a scan
+flop, a delay cell if its hold is short, and perhaps its own clock gate.
+The XOR serves a bit inversion or a compare, and the buffer drives a long
+ECO net.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Instance suffix
+     - Cell
+     - Count
+     - Use
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     - 2
+     - inversion, NAND or NOR into AND or OR, constant 1 from a tie
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 1
+     - enable gating with an inverter
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 1
+     - enable gating of active-low terms
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR-invert, an enable with a second term
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - data path select, configuration bypass
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - bit inversion, compare
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - long ECO net, antenna split
+   * - ``dly``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay of an ECO register, about 0.3 ns at fast
+   * - ``dfrbpq``
+     - ``sg13g2_dfrbpq_1``
+     - 1
+     - configuration bit, flop with reset
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - register stage on a scan chain
+   * - ``slgcp``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate with test enable
+   * - ``tie0`` to ``tie3``
+     - ``sg13g2_tielo``
+     - 4
+     - the group's own ties, at most 8 loads each
+
+The instances are named ``spare_gNN_SUFFIX``, where ``NN`` is the group
+number from west to east. The group takes 270 um2 of cell area. Its leakage
+is 3.5 nW at typical from the Liberty leakage figures, so 49 groups add
+about 0.2 uW, which is 0.01% of the idle budget of 2.3 mW. The power figures
+of section `Idle power budget`_ include it, because they are taken on the
+final netlist with the spares in place.
+
+Every spare input goes to a tie cell of its group and never to a rail, so
+that an ECO frees an input by cutting one Metal1 or Metal2 wire. The 27
+inputs of a group share its four ``sg13g2_tielo`` cells, 7, 7, 7 and 6
+loads, within Liberty's fanout limit of 8. Outputs stay open. Flops have
+their clock, data, reset, scan data and scan enable pins tied low, so they
+hold 0 and sit on no scan chain. The clock gate has its clock, enable and
+test enable tied low. Spare cells are fixed, carry the database's
+do-not-touch flag, which keeps them out of resizing and buffering, and the
+database holds their count at insertion, which the project's spare check
+compares with the final layout.
+
+Placement and reach
+===================
+
+Every functional standard cell must lie within 250 um (Manhattan) of a
+complete group on the final layout. The logic fills the band between the
+macro rows, 576 um high inside the macro halos, and a few port buffers
+stand in the center gaps of the rows, up to 200 um beyond the band.
+Groups are placed on three rows of sites along the band, one 12 um inside
+each edge and one in the middle, with the middle row staggered by half a
+pitch. For rows a distance g apart and a reach r, a point between them is
+within r of a site when the pitch is at most 2(2r - g), and a point on the
+band's edge when the pitch is at most 2(r - 12 um). The flow uses
+r = 225 um, which leaves 25 um for the moves of legalization, the clock
+tree and the repair round. With g = 276 um the pitch is 347.7 um, and the
+lattice is centered on the block so that a site stands at the center of
+each edge row, beside the port buffers in the gaps.
+
+.. list-table:: Spare group placement
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - sites on the lattice
+     - 46 (middle-row sites on the histogram macros move above or below them)
+   * - sites added for cells out of reach
+     - 3, around the histogram macros
+   * - groups
+     - 49
+   * - spare cells
+     - 784, about 2% of the standard cells without ties
+   * - stage
+     - after detailed placement, before the clock tree
+
+The groups follow the data flow. Each lane's half of the band holds about
+21 groups, so every lane register and the tap and trace capture registers
+at the macro pins have a group within reach. Groups stand at both ends of
+the strip, beside the ring node, register file, BIST sequencer and scan
+ports at the west edge and the far tap macros at the east edge.
+
+A 250 um ECO net routes over about 300 um of Metal2 and Metal3, some
+50 fF at slow. The wire itself adds about 3 ps, and the load adds to the
+driver's delay at slow 0.23 ns for ``sg13g2_inv_1``, 0.35 ns for
+``sg13g2_nand2_1`` and 0.06 ns for ``sg13g2_buf_4`` (OpenSTA on the kit's
+slow Liberty, 5 fF against 55 fF). A path that gains an ECO gate and two
+such nets therefore needs about 0.8 ns of setup slack at slow, or 0.2 ns
+with the group's buffer on the long net.
+
+ECO registers
+=============
+
+An ECO register takes its clock from the nearest leaf net of its own gated
+region, that is, a net of the clock tree whose other sinks share the
+register's clock gate. On the layout of release 1.1 every one of the 1,183
+leaf nets that clock flops has at most 7 loads, so one more load stays
+within the fanout limit of 8. The register then comes about 0.05 ns later
+than the leaf's other sinks at most, from its own wire, and the leaf's
+other sinks come up to about 0.03 ns later from the added load. Hold at
+fast must be checked on every path into and out of the new register and
+into the leaf's other sinks. A hold miss is mended by the group's delay
+cell on the register's data input, about 0.3 ns at fast. Setup at slow
+must be checked for the same paths.
+
+A register in the ``ring_clk`` domain takes a leaf of ``ring_clk`` in the
+same way. Its reset comes from the reset pin net of the nearest register of
+the same domain and reset, whose buffers have at most 8 loads, or else
+through the group's buffer. An ECO register uses the group's scan flop and
+is stitched into the chain of its domain next to the nearest flop of that
+chain, which lengthens the chain by one and changes the scan shift
+simulation's expected length. A flop left off every chain is listed as a
+scan loss. A configuration bit uses the flop with reset, with its enable
+from the register file's write decode.
+
+Metal-only ECO procedure
+========================
+
+A metal-only change keeps every base layer of the released GDS, the row
+grid, every cell and its place, the power grid and the pins. Only signal
+routing on Metal1 to Metal5 and the vias between them may change, with the
+grid's straps and vias untouched. The procedure is a script on the final
+database of the release, in a flow variant of its own:
+
+1. The changed logic is written as an RTL patch in eco/, and the patched
+   RTL is compared with the release netlist to list the changed gates and
+   nets.
+2. Each new gate is mapped onto a free spare of the nearest complete group,
+   and each new register onto its scan flop or flop with reset. A function
+   that the group's cells cannot build uses the next group, and the change
+   is refused if no group within 250 um can build it.
+3. The spare inputs that the change uses are cut from their tie nets, and
+   the new connections are made in the database. No cell is added, moved,
+   resized or removed.
+4. ``global_route -start_incremental``, then ``odb::dbWire_destroy`` on each
+   touched net, then ``global_route -end_incremental`` and
+   ``detailed_route`` route the changed nets. Fill and every other net
+   stay as they are.
+5. Repair may not resize or insert. Timing, slew and antenna misses are
+   mended by moving a connection to another spare, by adding the group's
+   buffer or delay cell into the net, or by rerouting.
+6. The change closes with the full sign-off run on the new GDS and the
+   project's checks, the bench on the ECO netlist, the frozen check of the
+   sign-off command against the release database (cells, placement and base
+   layers), and a comparison of the two GDS files. Every layer below Metal1
+   (wells, diffusion, implants, poly and contacts), the cells' own shapes,
+   TopVia1, TopMetal1 and above must be equal, and Metal1 to Metal5 and
+   Via1 to Via4 may differ only on the changed nets.
+
+An antenna on a long ECO net cannot be mended with a new diode. The router
+then jumps the net to a higher layer near the gate input, or the group's
+buffer splits the net so that each part stays within the antenna ratio.
+
 -------
 Release
 -------

@@ -33,6 +33,12 @@ def layer(name, color):
         layers[name] = (layout.layer(len(layers) + 1, 0, name), color)
     return layers[name][0]
 
+# Spare groups go on top, each as its cells' bounding box grown by 6 um so
+# that a group of 16 small cells shows at this scale
+SPARE = ("spare groups", "spare_g", 0xff00ff)
+SPARE_GROW = 6000
+spare_groups = {}
+
 die = None
 with open(boxes) as handle:
     for line in handle:
@@ -43,11 +49,18 @@ with open(boxes) as handle:
             continue
         if fields[0] == "macro":
             index = layer(*MACRO)
+        elif fields[5].startswith(SPARE[1]):
+            group = fields[5].split("_")[1]
+            spare_groups[group] = spare_groups.get(group, pya.Box()) + box
+            continue
         else:
             name = fields[5].replace("\\", "")
             unit = next((u for u in UNITS if u[1] in name), None)
             index = layer(unit[0], unit[2]) if unit else layer(*OTHER)
         top.shapes(index).insert(box)
+
+for group in sorted(spare_groups):
+    top.shapes(layer(SPARE[0], SPARE[2])).insert(spare_groups[group].enlarged(SPARE_GROW, SPARE_GROW))
 
 outline = layer("outline", 0x000000)
 top.shapes(outline).insert(die)
