@@ -316,55 +316,109 @@ verdict [expr {$worst <= 2.0}] tap_straps [format "a strap of each net within %.
 # Scan
 # =============================================================================
 
-set plain 0
-set scan  0
+# Spare groups are placed after detailed placement as spare_gNN_<kind>. A
+# spare flop whose clock is tied low is unused, so it is on no chain and is
+# counted apart from the scan flops. A spare that a metal-only ECO has put to
+# use counts like any other flop.
+proc tied_low {iterm} {
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"}]
+}
+
+set plain  0
+set scan   0
+set spares {}
+set used   {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_df* $master]} { incr plain }
-  if {[string match sg13g2_sdf* $master]} { incr scan }
+  if {![string match sg13g2_df* $master] && ![string match sg13g2_sdf* $master]} continue
+  if {[regexp {^spare_g\d+_} [$inst getName]]} {
+    if {[tied_low [$inst findITerm CLK]]} {
+      lappend spares $inst
+      continue
+    }
+    lappend used [$inst getName]
+  }
+  if {[string match sg13g2_df* $master]} {
+    incr plain
+  } else {
+    incr scan
+  }
 }
-# Chains are traced from scan_in to scan_out through each flop's SCD and Q,
-# and through the buffers that placement added on the way.
+
+# Chains are traced from scan_in to scan_out through each flop's SCD and Q.
+# Between two stages the trace follows the buffers, inverters and delay cells
+# that placement and the repair rounds insert, and it keeps the names of the
+# nets on the way. A stage that reaches no SCD, or more than one, ends the
+# chain as broken.
 proc scan_next {net index} {
-  set pending [list $net]
+  set pending [list $net 0]
+  set seen    {}
+  set stages  {}
+  set names   {}
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    lappend names [string map {\\ {}} [$net getName]]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} { return [list end ""] }
+      if {[$bterm getName] eq "scan_out\[$index\]"} { lappend stages [list end "" $inverted] }
     }
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin  [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} { return [list flop $inst] }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A"} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend pending $output }
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend stages [list flop $inst $inverted]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$} $master -> kind]} {
+        set output [$inst findITerm [expr {[string match inv_* $kind] ? "Y" : "X"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet] [expr {$inverted ^ [string match inv_* $kind]}]
+        }
       }
     }
   }
-  return [list open ""]
+  if {[llength $stages] == 1} {
+    lassign [lindex $stages 0] kind inst inverted
+  } else {
+    set kind [expr {[llength $stages] ? "fork" : "open"}]
+    set inst ""
+    set inverted 0
+  }
+  return [list $kind $inst $inverted $names]
 }
-set chains {}
-set chained 0
+
+set chains     {}
+set chained    0
+set inversions 0
 set metastable {}
+set on_chain   {}
 for {set index 0} {$index < 8} {incr index} {
   set length 0
   set last   ""
+  set names  {}
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net   [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set ends  0
   while {$net ne "NULL" && $length <= 100000} {
-    lassign [scan_next $net $index] kind inst
+    lassign [scan_next $net $index] kind inst inverted names
+    incr inversions $inverted
     if {$kind ne "flop"} {
       set ends [expr {$kind eq "end"}]
       break
     }
     incr length
     set last $inst
+    dict set on_chain [$inst getName] $index
     set net [[$inst findITerm Q] getNet]
+    set names {}
   }
-  # A synchronizer's first stage drives a net named meta
-  if {$last ne "" && $net ne "NULL" && [regexp {\.meta(\[\d+\])?$} [string map {\\ {}} [$net getName]]]} {
+
+  # A synchronizer's first stage drives a net named meta, which a repair
+  # buffer may have moved off the Q pin, so every net up to scan_out counts
+  if {$ends && $last ne "" && [llength [lsearch -all -inline -regexp $names {\.meta(\[\d+\])?$}]]} {
     lappend metastable "$index ([$last getName])"
   }
   if {$length && !$ends} { set length -$length }
@@ -373,9 +427,31 @@ for {set index 0} {$index < 8} {incr index} {
 }
 set complete [expr {[llength [lsearch -all -inline -integer -not $chains 0]] == 8 && [llength [lsearch -all -inline -regexp $chains {^-}]] == 0}]
 verdict [expr {$plain == 0 && $scan > 0 && $complete && $chained == $scan}] scan_chains \
-  "$scan scan flops, $plain plain, chain lengths [join $chains { }], $chained chained"
-verdict [expr {![llength $metastable]}] scan_ends \
-  [expr {[llength $metastable] ? "chains end on a synchronizer first stage: [join $metastable {, }]" : "no chain ends on a synchronizer first stage"}]
+  "$scan scan flops, $plain plain, chain lengths [join $chains { }], $chained chained[expr {$inversions ? ", $inversions inverted links" : ""}]"
+verdict [expr {$complete && ![llength $metastable]}] scan_ends \
+  [expr {[llength $metastable] ? "chains end on a synchronizer first stage: [join $metastable {, }]" :
+         $complete ? "no chain ends on a synchronizer first stage" : "not every chain reaches its scan_out"}]
+
+# Unused spare flops off the chains. The ties, flags and reach of the spare
+# groups are checked by spare_reach.tcl.
+set faults {}
+foreach inst $spares {
+  if {[dict exists $on_chain [$inst getName]]} { lappend faults "[$inst getName] on chain [dict get $on_chain [$inst getName]]" }
+}
+proc name_list {names} {
+  set names [lsort $names]
+  if {[llength $names] <= 8} { return [join $names { }] }
+  return "[join [lrange $names 0 7] { }] and [expr {[llength $names] - 8}] more"
+}
+if {[llength $faults]} {
+  set detail [join [lrange $faults 0 5] "; "]
+} elseif {[llength $spares]} {
+  set detail "unused spare flops off the chains: [llength $spares] ([name_list [lmap inst $spares { $inst getName }]])"
+} else {
+  set detail "no unused spare flops"
+}
+if {[llength $used]} { append detail ", spare flops in use and counted above: [llength $used] ([name_list $used])" }
+verdict [expr {![llength $faults]}] scan_spares $detail
 
 puts "check_floorplan: $checks checks, [expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

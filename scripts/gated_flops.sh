@@ -23,5 +23,8 @@ CHECK_LIBS="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   timeout 600 sta -no_init -exit "$scripts/gated_flops.tcl" > "$work/gated_flops.log" 2>&1
 status=$?
 result=$(grep -E '^(PASS|FAIL) gated_flops ' "$work/gated_flops.log") || fail "no result ($work/gated_flops.log)"
+spares=$(grep -E '^gated_flops spares: flops [0-9]+, clock gates [0-9]+, ' "$work/gated_flops.log") ||
+  fail "no count of spare cells ($work/gated_flops.log)"
+echo "$spares"
 echo "$result"
 [ $status -eq 0 ] && [ "${result%% *}" = PASS ]

@@ -48,9 +48,24 @@ proc clock_source {net} {
   return $answer
 }
 
+# Spare groups (spare_gNN_<kind>) have their clock pins tied low, so their
+# flops and clock gates are never clocked. They are left out of the ratio and
+# counted on their own line. A spare whose clock is not tied low counts like
+# any other flop.
+proc tied_spare {cell} {
+  if {![regexp {^spare_g\d+_} [get_full_name $cell]]} { return 0 }
+  set net [lindex [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]] 0]
+  return [expr {$net ne "" && [clock_source $net] eq [list "through sg13g2_tielo" [get_full_name $net]]}]
+}
+
 set counts [dict create]
 set flops 0
+set spare_flops 0
 foreach cell [get_cells -hierarchical -filter "ref_name=~sg13g2_*df*"] {
+  if {[tied_spare $cell]} {
+    incr spare_flops
+    continue
+  }
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
   set net [lindex [get_nets -quiet -of_objects $clock_pin] 0]
   if {$net eq ""} {
@@ -62,6 +77,11 @@ foreach cell [get_cells -hierarchical -filter "ref_name=~sg13g2_*df*"] {
   dict incr counts $kind
   incr flops
 }
+set spare_gates 0
+foreach cell [get_cells -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
+  if {[tied_spare $cell]} { incr spare_gates }
+}
+puts "gated_flops spares: flops $spare_flops, clock gates $spare_gates, clocks tied low, left out of the ratio"
 
 set gated 0
 set detail {}

@@ -1,6 +1,6 @@
 #!/bin/sh
 # -----------------------------------------------------------------------------
-# outline.sh  Utilization, aspect ratio and pin sides of a layout
+# outline.sh  Floorplan, pin and scan checks of a layout
 # -----------------------------------------------------------------------------
 set -u
 
@@ -15,26 +15,34 @@ command -v openroad > /dev/null || fail "no openroad"
 [ -f "$odb" ] || fail "no database $odb"
 mkdir -p "$work"
 
-# check_floorplan.tcl measures the database. Its other checks may fail on a
-# finished layout, so only its summary line and the items below are required.
+# Every check of check_floorplan.tcl must pass, and its summary must count
+# exactly the verdict lines in the log
 log=$work/check_floorplan.log
 CHECK_ODB=$odb CHECK_CONFIG=flow/config.mk timeout 900 openroad -exit -no_init -threads 4 \
   "$scripts/check_floorplan.tcl" > "$log" 2>&1
-grep -q '^check_floorplan: [0-9]* checks' "$log" || fail "check_floorplan did not finish ($log)"
+status=$?
+summary=$(grep -E '^check_floorplan: [0-9]+ checks, [0-9]+ passed, [0-9]+ failed$' "$log") ||
+  fail "check_floorplan did not finish, status $status ($log)"
+set -- $summary
+checks=$2
+failed=$6
+lines=$(grep -cE '^(PASS|FAIL)  [a-z0-9_]+  ' "$log")
+[ "$lines" -eq "$checks" ] || fail "$lines verdict lines for $checks checks ($log)"
+[ "$(grep -cE '^FAIL  ' "$log")" -eq "$failed" ] || fail "summary and verdict lines disagree ($log)"
+if [ "$failed" -eq 0 ] && [ $status -ne 0 ]; then
+  fail "check_floorplan exited with status $status and no failed check ($log)"
+fi
 
-verdicts=""
+# Items named in the result line
 details=""
-for item in aspect utilization placed_utilization pin_sides; do
+for item in aspect utilization placed_utilization pin_sides scan_chains scan_spares; do
   line=$(grep -E "^(PASS|FAIL)  $item  " "$log") || fail "no $item line ($log)"
-  verdict=${line%%  *}
-  detail=${line#*  $item  }
-  details="$details; $item $detail"
-  # The plan's figure is the starting utilization; the layout's own is
-  # reported beside it.
-  [ "$item" = placed_utilization ] || verdicts="$verdicts $verdict"
+  details="$details; $item ${line#*  $item  }"
 done
 details=${details#; }
-case $verdicts in
-  *FAIL*) fail "$details" ;;
-esac
-echo "PASS outline $details"
+
+if [ "$failed" -ne 0 ]; then
+  failures=$(grep -E '^FAIL  ' "$log" | sed -E 's/^FAIL  ([a-z0-9_]+)  /\1 /' | awk 'NR > 1 { printf "; " } { printf "%s", $0 }')
+  fail "$failed of $checks checks: $failures"
+fi
+echo "PASS outline $checks checks; $details"
