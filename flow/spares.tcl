@@ -45,7 +45,9 @@ set reach       225.0
 set group_w     40.0
 set group_h     11.34
 set edge_inset  12.0
-set halo        [lindex $::env(MACRO_PLACE_HALO) 1]
+
+# The hard blockage that macro_place.tcl draws around every macro
+set halo        10.0
 
 # =============================================================================
 # Logic band and obstacles
