@@ -371,3 +371,137 @@ C8 as minor.
      - The plan gives the fast-to-slow ratios (2.36 for the delay cell,
        2.47 to 2.57 for buffers) and calls the step sizes nominal.
      - None beyond the review
+
+--------------------------------------------
+Review of the release 1.2 spare and ECO plan
+--------------------------------------------
+
+Release 1.2 adds spare cell groups and plans the metal-only ECO procedure,
+as the specification's section on spare cells and metal-only ECOs
+describes. That section was reviewed with the requirements alone. The
+review worked six cases through it: a one-bit change in lane 1's tap
+update at the east end, a new ``ring_clk`` register at the west edge, a new
+gate on one SRAM's enable, a spare flop's hold at fast once connected, an
+antenna on a long ECO net with no diode, and the spares' leakage against
+the idle budget. It recomputed the delays on the kit's slow and fast
+Liberty with OpenSTA.
+
+It found these to hold: the group's 16 cells and 27 inputs, with ties of 7,
+7, 7 and 6 loads under the fanout limit of 8, its 270 um2, the interior
+reach of the lattice (pitch at most 348 um, worst interior point 224.9 um),
+the drivers' delays with 50 fF of wire, the spare flops holding 0 with their
+reset tied low, and the spares' leakage. A group leaks 3.45 nW at typical
+(14.9 nW at slow), so 49 groups add 0.17 uW, 0.007% of the 2.3 mW idle
+target, and an ECO register on a ``ring_clk`` leaf adds about 2 uW at idle.
+The findings are listed below. S1 to S6 were reported as serious and S7 to
+S11 as minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lane 1's tap update gains an inverter with 250 um nets in and out.
+       The plan's 0.8 ns budget left out the gate's own delay, the slower
+       edge at the capture flop and its longer setup. The path loses 0.74
+       ns with an inverter, 0.98 ns with a NAND and 1.18 ns with the XOR.
+       The buffer can drive only the outgoing net, so it saves 0.2 ns, not
+       0.6 ns.
+     - serious
+     - The specification gives the loss for each cell and a budget of
+       1.2 ns, or 0.6 ns with the buffer. A path with less takes a nearer
+       group or is retimed by the change.
+     - Sign-off setup at slow on the ECO database
+   * - S2
+     - A NOR on a tap macro's ``A_MEN`` drives 250 um of wire with 0.92 ns
+       of slew at slow, over the macro's limit of 0.595 ns, and costs
+       1.48 ns.
+     - serious
+     - Only the inverter or the buffer may drive an ECO net into a macro
+       pin.
+     - Sign-off's slew check and the macro pin limits on the ECO database
+   * - S3
+     - A synchronized ``ring_clk`` register needs three flops and a group
+       has two. Beside the ring node the next group is 348 um away, so the
+       procedure refused the change, and no rule covered a new crossing.
+     - serious
+     - A new crossing is a two-flop synchronizer from one group's flops,
+       listed in the crossings and constrained like the others. The
+       ``ring_clk`` domain's 40 ns period lets a change there use groups up
+       to 600 um away.
+     - Sign-off's crossings check and the scan shift simulation on the ECO
+       netlist
+   * - S4
+     - Once a change uses one cell of a group, the group is no longer
+       complete, and a cell next to it is 348 um from a complete group, so
+       the spare check in the closing step fails.
+     - serious
+     - After a change the cells near a used group are listed with their
+       distance to the nearest group still holding each kind, and a cell
+       beyond reach stands in the change's pending list.
+     - The spare check on the ECO database
+   * - S5
+     - The plan called ``global_route -start_incremental`` after the edits.
+       The router marks nets for rerouting only from that call on, so the
+       changed nets would get no guides, and without
+       ``-allow_congestion`` it may reroute other nets.
+     - serious
+     - Incremental routing starts before the edits and ends with
+       ``-allow_congestion``, and its list of rerouted nets must equal the
+       touched nets.
+     - A rehearsal of the procedure, which was not run for release 1.2
+   * - S6
+     - The kit needs at least 35% metal density, and fill would block ECO
+       routes while the base-layer comparison forbids refill.
+     - serious
+     - No change to the block, whose GDS holds no metal fill. The chip
+       fills after placing the block and fills again after a change. The
+       specification says so.
+     - The density figures of the release GDS (integration notes)
+   * - S7
+     - A reset or scan-enable net with 8 loads goes to 9 when an ECO
+       register joins it, and the buffer alone adds a load too. The plan did
+       not connect the scan flop's scan enable.
+     - minor
+     - Reset and scan enable come from nets with at most 7 loads, or one
+       load moves onto the group's buffer. The scan flop's enable goes to
+       ``scan_en``.
+     - Sign-off's fanout check, the scan shift simulation of the new chain
+   * - S8
+     - A buffer at the group cannot split a long net's antenna, because it
+       stands at the same end as the gate (ratio 200.3 against 200).
+     - minor
+     - The split is dropped. ``repair_antennas -jumper_only`` jumps the
+       net to a higher layer, and ``check_antennas`` runs on the ECO
+       database.
+     - ``check_antennas`` and sign-off's antenna check on the ECO database
+   * - S9
+     - The added leaf load makes the leaf's other sinks up to 0.03 ns later
+       at fast, and a path into them with less than 0.03 ns of hold slack
+       would fail.
+     - minor
+     - The flow repairs hold with a margin of 0.05 ns, and the release's
+       worst hold slack is 0.060 ns. The leaf is chosen among those whose
+       sinks all have 0.05 ns.
+     - Sign-off hold at fast on the ECO database
+   * - S10
+     - Centered on the block, the middle row's outer sites fall beyond the
+       core. Dropped, they would leave the band's ends 253.5 um from a
+       group.
+     - minor
+     - The outer sites are moved in to the band's ends, as the flow does.
+       The specification says so.
+     - The spare check's reach on the final layout
+   * - S11
+     - OpenSTA's ``check_setup`` lists the 98 spare flops' clock pins as
+       unclocked registers.
+     - minor
+     - The clock pins are tied low on purpose, and the specification says
+       so. Sign-off's check of unconstrained paths reads the final netlist
+       with the spares in place.
+     - Sign-off's constrained check

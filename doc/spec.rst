@@ -1512,7 +1512,12 @@ band's edge when the pitch is at most 2(r - 12 um). The flow uses
 r = 225 um, which leaves 25 um for the moves of legalization, the clock
 tree and the repair round. With g = 276 um the pitch is 347.7 um, and the
 lattice is centered on the block so that a site stands at the center of
-each edge row, beside the port buffers in the gaps.
+each edge row, beside the port buffers in the 40 um center gaps. The two
+outer sites of the middle row fall beyond the core and are moved in to the
+band's ends, which keeps the ring node and BIST sequencer at the west end
+within reach. Each site on a macro moves up or down the band to the nearest
+free place, and a site is added for each cell that is still out of reach,
+farthest first.
 
 .. list-table:: Spare group placement
    :header-rows: 1
@@ -1538,12 +1543,40 @@ the strip, beside the ring node, register file, BIST sequencer and scan
 ports at the west edge and the far tap macros at the east edge.
 
 A 250 um ECO net routes over about 300 um of Metal2 and Metal3, some
-50 fF at slow. The wire itself adds about 3 ps, and the load adds to the
+50 fF at slow. The wire itself adds about 0.02 ns, and the load adds to the
 driver's delay at slow 0.23 ns for ``sg13g2_inv_1``, 0.35 ns for
 ``sg13g2_nand2_1`` and 0.06 ns for ``sg13g2_buf_4`` (OpenSTA on the kit's
 slow Liberty, 5 fF against 55 fF). A path that gains an ECO gate and two
-such nets therefore needs about 0.8 ns of setup slack at slow, or 0.2 ns
-with the group's buffer on the long net.
+such nets, one into the group and one out of it, loses the slack below at
+slow, the gate's own delay and the slower edge at the capture flop
+included. The group's buffer can drive only the outgoing net, because it
+stands at the group.
+
+.. list-table:: Setup slack that an ECO gate with two 250 um nets costs at slow
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ECO cells on the path
+     - Slack lost
+   * - ``sg13g2_inv_1``
+     - 0.74 ns
+   * - ``sg13g2_nand2_1`` and ``sg13g2_inv_1`` (AND)
+     - 0.79 ns
+   * - ``sg13g2_nand2_1``
+     - 0.98 ns
+   * - ``sg13g2_nor2_1``
+     - 1.05 ns
+   * - ``sg13g2_xor2_1``
+     - 1.18 ns
+   * - ``sg13g2_inv_1`` with ``sg13g2_buf_4`` on the outgoing net
+     - 0.54 ns
+
+An ECO gate therefore needs 1.2 ns of setup slack on its path at slow, or
+0.6 ns with the buffer. A path that has less must take its cells from a
+nearer group or be retimed by the change itself. Only ``sg13g2_inv_1`` or
+``sg13g2_buf_4`` may drive an ECO net into a macro pin: a ``sg13g2_nor2_1``
+on 250 um of wire gives 0.92 ns of slew at a tap macro's ``A_MEN``, over
+the macro's limit of 0.595 ns.
 
 ECO registers
 =============
@@ -1554,21 +1587,38 @@ register's clock gate. On the layout of release 1.1 every one of the 1,183
 leaf nets that clock flops has at most 7 loads, so one more load stays
 within the fanout limit of 8. The register then comes about 0.05 ns later
 than the leaf's other sinks at most, from its own wire, and the leaf's
-other sinks come up to about 0.03 ns later from the added load. Hold at
-fast must be checked on every path into and out of the new register and
-into the leaf's other sinks. A hold miss is mended by the group's delay
-cell on the register's data input, about 0.3 ns at fast. Setup at slow
-must be checked for the same paths.
+other sinks come up to about 0.03 ns later from the added load. The flow
+repairs hold with a margin of 0.05 ns, and the worst hold slack of release
+1.1 is 0.060 ns at fast (run 21), so the leaf's other sinks keep at least
+0.03 ns. The leaf is chosen among those whose sinks all have at least
+0.05 ns of hold slack at fast. The new register's own paths have about
+0.13 ns of hold slack at fast between two scan flops, and 0.03 ns between
+two flops with reset, once it comes 0.05 ns late. A hold miss is mended by
+the group's delay cell on the register's data input, 0.25 to 0.35 ns at
+fast, which costs 0.6 to 0.8 ns of setup at slow. Hold at fast and setup at
+slow are checked on every path into and out of the new register and into
+the leaf's other sinks.
 
 A register in the ``ring_clk`` domain takes a leaf of ``ring_clk`` in the
-same way. Its reset comes from the reset pin net of the nearest register of
-the same domain and reset, whose buffers have at most 8 loads, or else
-through the group's buffer. An ECO register uses the group's scan flop and
-is stitched into the chain of its domain next to the nearest flop of that
-chain, which lengthens the chain by one and changes the scan shift
-simulation's expected length. A flop left off every chain is listed as a
+same way. Its reset and scan enable come from nets of the same domain with
+at most 7 loads. Where the nearest such net has 8, one of its loads moves
+onto the group's buffer, which the net then drives in its place. An ECO
+register uses the group's scan flop, with its scan enable on ``scan_en``,
+and is stitched into the chain of its domain next to the nearest flop of
+that chain, which lengthens the chain by one and changes the scan shift
+simulation's expected length. A flop left off every chain fails the
+project's scan check, and the miss stands in the change's pending list as a
 scan loss. A configuration bit uses the flop with reset, with its enable
 from the register file's write decode.
+
+A new crossing between ``clk`` and ``ring_clk`` is a two-flop synchronizer
+built from the two flops of one group, which stand side by side, with its
+first stage listed in the sign-off configuration's crossings and the
+constraints' maximum delay as for the existing synchronizers. Its first
+stage is the flop with reset, which no chain may end on. The register that
+it feeds then comes from the next group. In the ``ring_clk`` domain a
+40 ns period leaves room for wire, so a change there may use a group up to
+600 um away.
 
 Metal-only ECO procedure
 ========================
@@ -1582,31 +1632,43 @@ database of the release, in a flow variant of its own:
 1. The changed logic is written as an RTL patch in eco/, and the patched
    RTL is compared with the release netlist to list the changed gates and
    nets.
-2. Each new gate is mapped onto a free spare of the nearest complete group,
-   and each new register onto its scan flop or flop with reset. A function
-   that the group's cells cannot build uses the next group, and the change
-   is refused if no group within 250 um can build it.
-3. The spare inputs that the change uses are cut from their tie nets, and
-   the new connections are made in the database. No cell is added, moved,
-   resized or removed.
-4. ``global_route -start_incremental``, then ``odb::dbWire_destroy`` on each
-   touched net, then ``global_route -end_incremental`` and
-   ``detailed_route`` route the changed nets. Fill and every other net
-   stay as they are.
-5. Repair may not resize or insert. Timing, slew and antenna misses are
-   mended by moving a connection to another spare, by adding the group's
-   buffer or delay cell into the net, or by rerouting.
-6. The change closes with the full sign-off run on the new GDS and the
-   project's checks, the bench on the ECO netlist, the frozen check of the
-   sign-off command against the release database (cells, placement and base
-   layers), and a comparison of the two GDS files. Every layer below Metal1
-   (wells, diffusion, implants, poly and contacts), the cells' own shapes,
-   TopVia1, TopMetal1 and above must be equal, and Metal1 to Metal5 and
-   Via1 to Via4 may differ only on the changed nets.
+2. Each new gate is mapped onto a free spare of the nearest group that
+   holds it, and each new register onto a scan flop or flop with reset. A
+   function that the group's cells cannot build uses the next group, and
+   the change is refused if no group within 250 um (600 um for
+   ``ring_clk``) can build it.
+3. ``global_route -start_incremental`` is called first, so that the router
+   sees every edit that follows.
+4. The spare inputs that the change uses are cut from their tie nets, the
+   new connections are made in the database, and ``odb::dbWire_destroy``
+   removes the wires of each touched net. No cell is added, moved, resized
+   or removed.
+5. ``global_route -end_incremental -allow_congestion`` routes the touched
+   nets, and its verbose list of rerouted nets must equal the list of
+   touched nets. ``repair_antennas -jumper_only`` then mends an antenna by
+   a jump to a higher layer near the gate input, because no diode can be
+   added, and ``detailed_route`` finishes the nets.
+6. Repair may not resize or insert. Timing and slew misses are mended by
+   moving a connection to another spare, by adding the group's buffer or
+   delay cell into the net, or by rerouting.
+7. The change closes with the full sign-off run on the new GDS and the
+   project's checks, ``check_antennas`` on the ECO database, the bench on
+   the ECO netlist, the frozen check of the sign-off command against the
+   release database (cells, placement and base layers), and a comparison of
+   the two GDS files. Every layer below Metal1 (wells, diffusion, implants,
+   poly and contacts), the cells' own shapes, TopVia1, TopMetal1 and above
+   must be equal. The shapes that differ on Metal1 to Metal5 and Via1 to
+   Via4 must all lie on the touched nets, which the database comparison
+   attributes and the GDS comparison confirms by area.
 
-An antenna on a long ECO net cannot be mended with a new diode. The router
-then jumps the net to a higher layer near the gate input, or the group's
-buffer splits the net so that each part stays within the antenna ratio.
+The block's GDS holds no metal fill, because the chip fills after placing
+it, so an ECO route meets no fill inside the block and the chip fills
+again after the change. After a change the spare check counts a group as
+complete only while it holds every kind, so the groups that the change used
+and the cells near them are listed with the distance to the nearest group
+still holding each kind, and a cell beyond reach stands in the change's
+pending list. OpenSTA's ``check_setup`` lists the spare flops' clock pins
+as unclocked, because they are tied low.
 
 -------
 Release
