@@ -13,7 +13,7 @@ ORFS         = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.
 .PHONY: all ci test signoff ci-flow synth synth-lanes1 floorplan place global-place \
         cts grt route gds views views-gds views-lef views-lib views-netlist \
         views-spef views-sdc check-flow check-floorplan check-floorplan-cases \
-        early clean-flow drc-extra
+        early clean-flow drc-extra density
 
 all: place
 
@@ -248,6 +248,24 @@ signoff: eco
 # leaves out. It runs on one core for hours.
 drc-extra: $(ECO_FINAL_GDS)
 	signoff run signoff/cmc_extra_drc.toml --only drc --out build/signoff_extra_drc
+
+# The kit's density rules on the final GDS. The block carries no fill, so
+# the minimum densities are left to the chip's fill and their markers do
+# not fail the target. It fails when the deck does not finish or leaves no
+# report, or when the measured figures and the deck's markers disagree.
+DENSITY      = $(PROJECT_DIR)/build/density
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+density: $(ECO_FINAL_GDS)
+	rm -rf $(DENSITY) && mkdir -p $(DENSITY)
+	klayout -b -r $(DENSITY_DECK) -rd input=$(ECO_FINAL_GDS) -rd topcell=cmc -rd threads=4 \
+	  -rd report=$(DENSITY)/density.lyrdb -rd log=$(DENSITY)/density.log \
+	  > $(DENSITY)/klayout.log 2>&1 || { tail -20 $(DENSITY)/klayout.log; exit 1; }
+	test -s $(DENSITY)/density.lyrdb
+	grep -q "Density DRC Run Report" $(DENSITY)/density.lyrdb
+	grep -q "density table completed" $(DENSITY)/density.log
+	$(PYTHON_EXE) scripts/density.py $(ECO_FINAL_GDS) $(DENSITY)/density.lyrdb $(DENSITY_DECK) \
+	  > $(DENSITY)/density.txt || { cat $(DENSITY)/density.txt; exit 1; }
+	cat $(DENSITY)/density.txt
 
 # Sign-off checks that need only the sources
 test:

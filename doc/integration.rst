@@ -1409,6 +1409,173 @@ of run 21 are listed below.
    * - extracted parasitics
      - ``73bcef88ad67ed1612bd4c101fdef804``
 
+----------------
+Density and fill
+----------------
+
+The block carries no fill on any layer. The chip's fill must cover the
+block's area on every layer from Activ to TopMetal2, inside the outline and
+between the block's own shapes, so that the kit's density rules hold on the
+chip. A fill that treats the block as a keep-out cannot meet them, because
+every window over the block is below the window minimum on Metal2, Metal4
+and Metal5.
+
+The kit's density deck was run on the GDS of run 21 with ``make density``,
+which writes the deck's markers and log and a table of the measured figures
+into ``build/density``. The die of the block (4,924.80 x 1,001.70 um,
+4,933,172 um2) was taken as the chip area, and the windows are those of the
+deck, 800 x 800 um stepped by 400 um, with the last row and column flush
+with the die edge (24 windows). The global rules apply to the whole chip and
+the window rules to every window of the chip, so the figures show what the
+block's area contributes and where it is weakest. The deck gives the global
+figures in its log and a window's figure only where that window breaks a
+rule. The script of the target (``scripts/density.py``) measures every
+window on the layers as the deck derives them and agrees with the deck on
+the global figures and on the worst window of each broken rule.
+
+The figures of run 21 are listed below against the kit's limits. A window
+figure is the sparsest window for a minimum and the densest for a maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 14 14 14
+
+   * - Layer
+     - Global min / max
+     - Global, run 21
+     - Window min / max
+     - Sparsest window, run 21
+     - Densest window, run 21
+     - Deck markers, run 21
+   * - Activ
+     - 35% / 55%
+     - 31.52%
+     - 25% / 65%
+     - 28.62%
+     - 34.16%
+     - AFil.g
+   * - GatPoly
+     - 15% / none
+     - 23.62%
+     - none
+     -
+     -
+     - none
+   * - Metal1
+     - 35% / 60%
+     - 26.38%
+     - 25% / 75%
+     - 17.96%
+     - 30.90%
+     - M1.j, M1Fil.h (12 windows)
+   * - Metal2
+     - 35% / 60%
+     - 18.99%
+     - 25% / 75%
+     - 11.20%
+     - 22.74%
+     - M2.j, M2Fil.h (24 windows)
+   * - Metal3
+     - 35% / 60%
+     - 22.09%
+     - 25% / 75%
+     - 12.40%
+     - 28.60%
+     - M3.j, M3Fil.h (18 windows)
+   * - Metal4
+     - 35% / 60%
+     - 21.61%
+     - 25% / 75%
+     - 11.79%
+     - 24.99%
+     - M4.j, M4Fil.h (24 windows)
+   * - Metal5
+     - 35% / 60%
+     - 8.72%
+     - 25% / 75%
+     - 4.34%
+     - 14.31%
+     - M5.j, M5Fil.h (24 windows)
+   * - TopMetal1
+     - 25% / 70%
+     - 9.58%
+     - none
+     -
+     -
+     - TM1.c
+   * - TopMetal2
+     - 25% / 70%
+     - 0.00%
+     - none
+     -
+     -
+     - TM2.c
+   * - LBE
+     - none / 20%
+     - 0.00%
+     - none
+     -
+     -
+     - none
+
+No maximum is broken, and the slit rule (Slt.i) has no marker on any metal.
+GatPoly meets its minimum without fill. The fill that the chip must supply
+over the block is given below. The global row is the area that brings the
+block's area to the global minimum on its own, and the window row the area
+that the sparsest window needs. The chip may meet the global minimum with
+denser fill elsewhere, but every window over the block must reach its own
+minimum. TopMetal2 is the chip's layer, so its rails over the block count
+toward its 25%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - Global, to the minimum, run 21 (um2)
+     - Sparsest window, to 25%, run 21 (um2)
+     - Headroom to the window maximum, densest window, run 21
+   * - Activ
+     - 171,694 (3.48 points)
+     - none
+     - 30.84 points
+   * - Metal1
+     - 425,148 (8.62 points)
+     - 45,052 (7.04 points)
+     - 44.10 points
+   * - Metal2
+     - 789,574 (16.01 points)
+     - 88,300 (13.80 points)
+     - 52.26 points
+   * - Metal3
+     - 636,994 (12.91 points)
+     - 80,654 (12.60 points)
+     - 46.40 points
+   * - Metal4
+     - 660,789 (13.39 points)
+     - 84,568 (13.21 points)
+     - 50.01 points
+   * - Metal5
+     - 1,296,680 (26.28 points)
+     - 132,236 (20.66 points)
+     - 60.69 points
+   * - TopMetal1
+     - 760,491 (15.42 points)
+     - no window rule
+     - no window rule
+   * - TopMetal2
+     - 1,233,293 (25.00 points)
+     - no window rule
+     - no window rule
+
+On Metal1 to Metal5 the fill must therefore add from about 7 to 21
+percentage points in the sparsest window, while the global maximum (60%)
+and the window maximum (75%) leave at least 33 points above the block's
+figures. The deck ran for 1,077 s with four threads, mostly on one core, and
+its log gives at most 1.3 GB. The whole target took 21 min 17 s, with a peak
+of 1.7 GB. The density check of sign-off (``density`` under
+``[decks]``) is meant for a layout with fill and is not set for the block.
+
 --------------
 Hand-off views
 --------------
@@ -1420,9 +1587,16 @@ final database, and ``make check-views`` passed. The check found the same
 114 ports (the 112 signal pins and the two supplies) in the netlists, the
 LEF, the GDS pin labels and each of the three Liberty files, and the two
 clocks as clock pins in the LEF and in each Liberty file. The case with a
-renamed LEF pin (``make check-views-case``) was run on the views of run 18,
-where the check failed as it must, and was not run on those of run 21. Each
-of the three Liberty sessions of run 21 reported 274 drivers that the SPEF
+renamed LEF pin (``make check-views-case``) failed as it must on the views
+of run 18 and again on those of run 21, with the lines below.
+
+.. code-block:: text
+
+   FAIL views LEF pins against netlist ports: only in LEF: ring_reset_n; only in netlist: ring_rst_n
+   FAIL views GDS pin labels against LEF pins: only in GDS: ring_rst_n; only in LEF: ring_reset_n
+   views failed on its case as it must
+
+Each of the three Liberty sessions of run 21 reported 274 drivers that the SPEF
 view leaves unannotated (272 in run 18), where sign-off's own extraction
 left none of the 47,727 loaded nets without parasitics. These nets were not
 examined. The figures in these notes were not read from the views.
@@ -1537,14 +1711,16 @@ their Liberty limits, which sign-off checks.
 
 The following were not checked in run 21.
 
-- The case with a renamed LEF pin was not run on the views of run 21, and
-  the 274 drivers that the SPEF view leaves unannotated were not examined
+- The 274 drivers that the SPEF view leaves unannotated were not examined
   (section `Hand-off views`_).
 - The kit's extra DRC rules (``make drc-extra``), which sign-off leaves out
   above 10,000 cells, were not run on the GDS of run 21. They were run on
   the GDS of run 18 only.
-- The kit's density rules were not run on the GDS of run 21, and DRC and
-  LVS treat the macros as black boxes.
+- DRC and LVS treat the macros as black boxes.
+- The kit's density rules break their minimums on the GDS of run 21,
+  because the block has no fill. They hold only once the chip's fill is
+  placed (section `Density and fill`_), and they have not been run on a
+  chip layout with fill.
 - TM2.bR over the block depends on the chip's TopMetal2 and can only be
   checked at chip level. The block itself draws no TopMetal2 shape.
 - Equivalence was checked with ``scan_en`` and ``test_mode`` at 0 only, and
@@ -1599,4 +1775,7 @@ The figures of these notes were taken from the runs as listed below.
      - run 18, as recorded in release 1.0 of these notes
    * - hand-off views
      - ``make views`` and ``make check-views`` on the final database of
-       run 21, and the case with a renamed LEF pin on the views of run 18
+       run 21, and the case with a renamed LEF pin on the views of runs 18
+       and 21
+   * - densities
+     - ``make density`` on the GDS of run 21, run for these notes

@@ -128,8 +128,10 @@ with any region beside fourteen macros (run 03); the gains unit is kept
 north of the histogram macros by a move after global placement instead.
 The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
 passed on run 18's GDS (`make drc-extra`, 4,208 s) and were not run on run
-21's. Density rules were not checked. Eight mutants survive the bench (4 of 30 over all modules, 4 of
-20 in control logic, above the specification's 85% and 70%); run 04's
+21's. The block has no fill, and the kit's density minimums are left to
+the chip's fill (`make density` gives the figures). Eight mutants survive
+the bench (4 of 30 over all modules, 4 of 20 in control logic, above the
+specification's 85% and 70%); run 04's
 record gives why no legal stimulus shows them at the ports.
 
 ## Building
@@ -155,6 +157,7 @@ built is committed.
 | `make power` | standard-cell and block power at idle, quarter and full load with the activity behind each figure |
 | `make power-cts` | the same figures and breakdown on the tree stage's database, with wires estimated from placement |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, which sign-off leaves out above 10,000 cells |
+| `make density` | the kit's density rules on the final GDS, with each layer's global and window figures |
 
 The gating assertions (tb/cmc_checks.sv) are bound to the wrappers and run in
 `make bench`; the sign-off bench leaves them out, because it counts a `bind`
