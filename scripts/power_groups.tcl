@@ -67,6 +67,16 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set scene [sta::cmd_scene]
 
+# SRAM read data off the macros, as in power_ratio.tcl, so that its loads
+# take their dumped activity
+sta::find_delays
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    disconnect_pin $net $pin
+  }
+}
+
 # =============================================================================
 # Clock networks, traced from the ports
 # =============================================================================

@@ -45,6 +45,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# SRAM read data
+# Each macro output is taken off its net, so that its loads start the
+# activity propagation with their own dumped activity. The propagation never
+# crosses the macros' clock-to-output arcs and would leave the read data and
+# its loads at zero toggles. Delays are found first, so that the loads keep
+# the slew of their macro.
+set macros [get_cells -filter "ref_name=~RM_IHPSG13_*"]
+sta::find_delays
+set read_loads {}
+foreach pin [get_pins -of_objects $macros -filter "direction==output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} continue
+  lappend read_loads {*}[get_pins -of_objects $net -filter "direction==input"]
+  disconnect_pin $net $pin
+}
+
 # Toggles per clk cycle and share of time high over a set of pins, as the
 # power analysis reads them
 set period [expr {[get_property [get_clocks clk] period] * 1e-9}]
@@ -68,8 +84,6 @@ proc toggle_line {handle label pins} {
     [expr {$density * $::period / $count}] [expr {$duty / $count}] [join [lsort -unique $origins] ,]]
 }
 
-set macros [get_cells -filter "ref_name=~RM_IHPSG13_*"]
-
 # Each run's activity
 foreach run {idle quarter workload} {
   read_saif -scope power_activity_tb/bench/dut $activity/$run.saif
@@ -84,6 +98,7 @@ foreach run {idle quarter workload} {
   foreach bus {dmd_phase0 dmd_phase1 frm_phase0 frm_phase1} {
     toggle_line $handle $bus [get_ports $bus*]
   }
+  toggle_line $handle "read data, all macros" $read_loads
   foreach enable {A_MEN B_MEN} {
     toggle_line $handle "$enable, all macros" [get_pins -quiet -of_objects $macros -filter "lib_pin_name==$enable"]
   }

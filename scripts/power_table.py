@@ -79,7 +79,8 @@ for run, _ in RUNS:
         match = re.match(r"^(.+?)\s+(\d+)\s+([0-9.]+|-)\s+([0-9.]+|-)\s+(\S+)$", line)
         if match:
             table[match.group(1)] = match.groups()[1:]
-    for name in ("clk", "dmd_phase0", "dmd_phase1", "frm_phase0", "frm_phase1", "A_MEN, all macros", "B_MEN, all macros"):
+    for name in ("clk", "dmd_phase0", "dmd_phase1", "frm_phase0", "frm_phase1", "read data, all macros",
+                 "A_MEN, all macros", "B_MEN, all macros"):
         if name not in table or table[name][1] == "-":
             fail(f"no toggles of {name} in {run}.toggles.rpt")
     toggles[run] = table
@@ -178,7 +179,8 @@ out.append("is given beside it.")
 out.append("")
 out.append(f"{'signal':22s} " + " ".join(f"{label:>22s}" for _, label in RUNS))
 out.append(f"{'clk (bench dump)':22s} " + " ".join(f"{bench_clock[run]:22.4f}" for run, _ in RUNS))
-for name in ("clk", "dmd_phase0", "dmd_phase1", "frm_phase0", "frm_phase1", "A_MEN, all macros", "B_MEN, all macros"):
+for name in ("clk", "dmd_phase0", "dmd_phase1", "frm_phase0", "frm_phase1", "read data, all macros",
+             "A_MEN, all macros", "B_MEN, all macros"):
     out.append(f"{name:22s} " + " ".join(f"{toggles[run][name][1]:>10s} high {toggles[run][name][2]:>6s}" for run, _ in RUNS))
 out.append("")
 out.append("Macro enables, toggles per clk cycle and share of time high in each run")
