@@ -1409,6 +1409,30 @@ of run 21 are listed below.
    * - extracted parasitics
      - ``73bcef88ad67ed1612bd4c101fdef804``
 
+-----------
+Spare cells
+-----------
+
+The block holds 49 groups of spare cells for metal-only changes after
+tape-out, as the specification's section on spare cells and metal-only
+ECOs describes. Each group holds two inverters, a NAND2, a NOR2, an A21OI,
+a MUX2, an XOR2, a ``sg13g2_buf_4``, a delay cell, a flop with reset, a scan
+flop, a clock gate and four ``sg13g2_tielo`` cells, 16 cells in all. Every
+spare input is tied low through its own group's tie cells, the outputs are
+open, and the flops and clock gates have their clocks tied low, so the
+spares never switch. They are on no scan chain. Every functional standard
+cell lies within 250 um of a complete group.
+
+A change that uses spares keeps every base layer of the block, its pins and
+its abstract, so the chip's LEF and the block's place stay as they are. The
+chip receives a new GDS, netlist, SPEF and timing views, and must fill the
+block's area again (section `Density and fill`_).
+
+The groups of the final layout are listed below, each by its center. The
+table is written from the final database by ``make spare-table``.
+
+.. include:: spare_groups.rst
+
 ----------------
 Density and fill
 ----------------

@@ -1536,9 +1536,9 @@ farthest first.
    * - stage
      - after detailed placement, before the clock tree
 
-The groups follow the data flow. Each lane's half of the band holds about
-21 groups, so every lane register and the tap and trace capture registers
-at the macro pins have a group within reach. Groups stand at both ends of
+The groups follow the data flow. Lane 0's half of the band holds 26 groups
+and lane 1's half 23 (run 22), so every lane register and the tap and trace
+capture registers at the macro pins have a group within reach. Groups stand at both ends of
 the strip, beside the ring node, register file, BIST sequencer and scan
 ports at the west edge and the far tap macros at the east edge.
 
