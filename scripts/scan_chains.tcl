@@ -58,5 +58,26 @@ for {set index 0} {$index < 8} {incr index} {
   puts $channel "chain $index $length $state"
   puts "chain $index: $length flops, $state"
 }
-puts $channel "flops [llength [get_cells -hierarchical -filter "ref_name=~sg13g2_sdf*"]]"
+# Unused spare scan flops have their clock tied low and stand on no chain
+proc tied_spare {cell} {
+  if {![regexp {^spare_g\d+_} [get_full_name $cell]]} { return 0 }
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]]
+  if {[llength $net] == 0} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} { return 1 }
+  }
+  return 0
+}
+
+set flops 0
+set spares 0
+foreach cell [get_cells -hierarchical -filter "ref_name=~sg13g2_sdf*"] {
+  if {[tied_spare $cell]} {
+    incr spares
+  } else {
+    incr flops
+  }
+}
+puts $channel "flops $flops"
+puts $channel "spares $spares"
 close $channel

@@ -28,6 +28,8 @@ CHECK_LIBS="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 [ "$(grep -c '^chain [0-7] [1-9][0-9]* end$' "$work/chains.txt")" -eq 8 ] \
   || fail "chains not traced from scan_in to scan_out: $(tr '\n' ' ' < "$work/chains.txt")"
 total=$(awk '$1 == "flops" { print $2 }' "$work/chains.txt")
+spares=$(awk '$1 == "spares" { print $2 }' "$work/chains.txt")
+[ -n "$spares" ] || fail "no count of spare scan flops ($work/chains.txt)"
 flops=$(awk '/^chain/ { sum += $3 } END { print sum }' "$work/chains.txt")
 [ "$flops" = "$total" ] || fail "$flops of ${total:-an unknown number of} scan flops on the chains"
 lengths=$(awk '/^chain/ { printf "%s%d", (NR > 1 ? " " : ""), $3 }' "$work/chains.txt")
@@ -47,4 +49,4 @@ wrong=$(awk '/^SCAN chain/ && $9 != 0 { printf " %d (%d of %d bits)", $3, $9, $7
 if [ -n "$wrong" ]; then
   fail "chain lengths $lengths, wrong bits at the outputs of chains$wrong"
 fi
-echo "PASS scan_shift 8 chains of $lengths flops ($flops in all), 200 bits each arrived in order"
+echo "PASS scan_shift 8 chains of $lengths flops ($flops in all), 200 bits each arrived in order; $spares unused spare scan flops off the chains"
