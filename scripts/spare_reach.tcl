@@ -207,7 +207,7 @@ if {[llength $faults] > 0} {
   foreach text [lrange $faults 0 19] {
     puts "  $text"
   }
-  puts "FAIL spare_reach [llength $faults] faults: [lindex $faults 0]; $summary"
+  puts "FAIL spare_reach [llength $faults] faults: [join [lrange $faults 0 2] {; }]; $summary"
   exit 1
 }
 puts "PASS spare_reach $summary"
