@@ -770,11 +770,14 @@ every byte and stays clocked, and the register file writes through gates.
 
 Yosys ``clockgate`` with ``sg13g2_slgcp_1`` gates every register bank with an
 enable, and at least 90% of flops must sit behind a gate. On the final
-netlist of run 21, 4,957 of the 5,026 flops (98.6%) sit behind a gate. The
-bench's idle, quarter and workload runs on that netlist put idle
-standard-cell power at 4.7% and quarter-load power at 29.5% of full load
-(1.84 and 11.53 of 39.06 mW at typical, run 21). Release 1.0 read 11.1% and
-34.3% (4.64 and 14.24 of 41.51 mW, run 18).
+netlist of run 22, 4,957 of the 5,026 flops (98.6%) sit behind a gate. The
+98 spare flops and 49 spare clock gates have their clocks tied low and are
+left out of the count. The bench's idle, quarter and workload runs on that
+netlist put idle standard-cell power at 4.7% and quarter-load power at
+29.4% of full load (1.85 and 11.54 of 39.21 mW at typical, run 22, with the
+SRAM read data annotated from the dump). Release 1.1 read 4.7% and 29.5%
+(1.84 and 11.53 of 39.06 mW, run 21, without that annotation), and release
+1.0 11.1% and 34.3% (4.64 and 14.24 of 41.51 mW, run 18).
 
 Idle power budget
 =================
@@ -1170,7 +1173,11 @@ take ``scan_en`` on their test enable, and ``test_mode`` selects the raw
 reset past each synchronizer. The chain lengths are set by scan insertion.
 On the final netlist of run 18, chains 0 to 5 hold 667 flops each, chain 6
 holds 663 and chain 7 holds 360 (5,025 in all). ``scan_out`` is tied to 0 in
-the RTL, because the chains exist only after the flow stitches them.
+the RTL, because the chains exist only after the flow stitches them. The
+spare flops of section `Spare cells and metal-only ECOs`_ stand on no
+chain. On the final netlist of run 22 the chains hold 667 flops each in
+chains 0 to 5, 664 in chain 6 and 360 in chain 7 (5,026 in all), and 49
+spare scan flops and 49 spare flops with reset stand off them.
 
 ----------------
 Correction lanes
@@ -1691,3 +1698,17 @@ at typical, against 4.64 mW in release 1.0, with quarter and full load at
 11.53 and 39.06 mW. The release run of the sign-off command on the same
 build, at commit c0d818b, which adds the record of run 21, ended
 ``SIGNOFF PASS cmc: 30 passed``, the record of run 21 included. Run 21's record in runs/ gives the lines of both runs.
+
+Release 1.2 is commit d27944f. It adds the 49 spare groups of section
+`Spare cells and metal-only ECOs`_ and plans the metal-only ECO procedure.
+The function, ports, latency, bench and RTL are those of release 1.1. Run 22
+built it from a clean clone of that commit with ``make signoff
+SIGNOFF_ARGS=--record`` at 8 threads and ended ``SIGNOFF PASS cmc: 29
+passed``. Its scan shift script counted the spare scan flops as flops off
+the chains and failed. With the script corrected at commit 9fec9c2, every
+one of the project's nine scripts passed on the same build. Setup slack is
++0.143 ns at slow, hold slack +0.056 ns at fast, and idle, quarter and full
+load read 1.85, 11.54 and 39.21 mW at typical. The release run of the
+sign-off command on the same build, at commit c672634, which adds the
+record of run 22, ended ``SIGNOFF PASS cmc: 30 passed``, the record of
+run 22 included. Run 22's record in runs/ gives the lines of both runs.

@@ -198,6 +198,15 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 760,660
+   * - 22 spares, release 1.2
+     - b1075b3
+     - sign-off, PASS
+     - 0.143
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 773,531
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -215,7 +224,10 @@ sign-off command, and their TNS is the sum over the missing endpoints. Runs
 which gives ``cmc_in``'s beat copy its enables; run 19's figures are the
 flow's own at global route, after repair, and those of runs 20 and 21 come
 from the sign-off command. All three ran at 8 threads. Run 21 is the
-clean-checkout run of release 1.1 at commit fa01f06. Run 06 itself was made with the configuration of commit
+clean-checkout run of release 1.1 at commit fa01f06. Run 22, the
+clean-checkout run of release 1.2 at commit d27944f, used the same RTL with
+the spare groups added by the flow, at 8 threads, and its figures come from
+the sign-off command. Run 06 itself was made with the configuration of commit
 3169433. Run 04 checked the sources only (bench, coverage, mutants) and has no
 layout figures. Runs 05 F1 and M1 were timed by an OpenROAD session on the
 flow's extraction with both corners loaded; run 06 by the sign-off command,
