@@ -22,45 +22,44 @@ the band between the rows, which holds about 34,000 standard cells.
 The ports and registers are specified in the Kurashiki-CMC interface
 document, and the operation in the Kurashiki-CMC specification.
 
-Release 1.1 rebuilds the free (ungated) branch of the ``clk`` tree and adds
-register enables to the local beat copy of ``cmc_in`` and to its pair sum,
-reference sum and fiber count, so that these registers sit behind clock
-gates. Idle standard-cell power falls from 4.64 mW in run 18 to 1.84 mW in
-run 21 (section `Power`_). The function, latency, ports, registers and port
-budgets are those of release 1.0, but the pin positions have changed
-(section `Pins`_).
+Release 1.2 adds 49 groups of spare cells, 784 cells in all, which are
+inserted after detailed placement and serve metal-only changes after
+tape-out (section `Spare cells`_). The function, latency, ports, pin positions,
+registers and port budgets are those of release 1.1, and so is the abstract
+LEF. The netlist, GDS, parasitics and timing views are new, and the chip
+must take them again.
 
-The figures of these notes come from run 21, the closing run of release 1.1,
+The figures of these notes come from run 22, the closing run of release 1.2,
 a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean clone of
-commit fa01f06. A first start from commit c47ba24 was stopped in its clock
-tree stage, because the repair round of that commit had stopped with
-DPL-0033 in a trial. Commit fa01f06 fixes that fault. The base flow of run
-21, from synthesis to the routed database, is the same as that of run 20, a
-clean clone of commit b1d0275, and the two base databases have the same md5
-checksum. The outline, pins and straps were therefore read from run 20's
-base database. The repair round of run 21 stopped when its own extraction
-showed no miss, after three rounds of repair that added 470 cells. Every
-item of sign-off and all eight of the project's own checks of run 21 have
-finished. Apart from the shared base database and the account of run 20's
-failure below, no figure of these notes comes from run 20.
+commit d27944f. The outline, pins, straps and the places of the clock
+tree's top cells were read with OpenROAD from the final database of run 22.
+The repair round of run 22 stopped when its own extraction showed no miss,
+after two rounds of repair that added 434 cells.
 
-Run 21 ended ``SIGNOFF PASS cmc: 29 passed``, and the eight scripts of
-``make checks`` passed. After sign-off the clone was brought to commit
-c0d818b, which adds run records and the table of runs only, and the release
-run of the sign-off command (``signoff run signoff/cmc.toml --release``) was
-made on the same build. It ended ``SIGNOFF PASS cmc: 30 passed; not
-applicable: frozen, rebuilt, levels, faults``.
+Run 22 ended ``SIGNOFF PASS cmc: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. In the same ``make signoff`` the scan
+shift script of ``make checks`` failed with the line below, because it
+counted the 49 spare scan flops, which are on no chain by design, as flops
+missing from the chains. The other eight scripts passed.
 
-Run 20 ended ``SIGNOFF FAIL cmc (not signed off): 28 passed; failed:
-clocks``. Its one miss was the port-register spread of ``clk`` at slow,
-0.502 ns against 0.5 ns, on ``g_lane[1].u_trace_buf/_1050_``, whose clock
-arrived before the mean. The repair round of run 21 delays such early
-port-path registers (section `Insertion delay`_).
+.. code-block:: text
 
-Release 1.0 is run 18 at commit 79cb7a7, which ended ``SIGNOFF PASS cmc: 29
+   FAIL scan_shift 5026 of 5075 scan flops on the chains
+
+Commit 9fec9c2 counts a spare scan flop whose clock is tied low apart from
+the chains. ``make checks`` was then run again on the same build at commit
+c672634, which adds the run's sign-off figures only, and all nine scripts
+passed. The release run of the sign-off command (``signoff run
+signoff/cmc.toml --release``) was then made on the same build at commit
+c672634. It ended ``SIGNOFF PASS cmc: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``.
+
+Release 1.1 is run 21 at commit fa01f06, which ended ``SIGNOFF PASS cmc: 29
 passed`` with every one of the project's own checks passing, and its
 release run of the sign-off command ended ``SIGNOFF PASS cmc: 30 passed``.
-Where these notes compare with release 1.0, the figures are run 18's.
+Where these notes compare with release 1.1, the figures are run 21's.
+Release 1.0 is run 18 at commit 79cb7a7, and the few figures of release 1.0
+that are still quoted are run 18's.
 
 Each measured figure stands in a table whose heading names the run, so that
 a later run can replace it cell by cell. Section `Open items`_ lists what is
@@ -71,18 +70,17 @@ Outline
 -------
 
 The origin is the south-west corner of the die, and north is the long edge
-toward the demodulator. The boxes below were read from the base database of
-run 20, which run 21 shares, and the final databases of runs 20 and 21
-hold the same. They are the same as in run 18.
+toward the demodulator. The boxes below were read from the final database
+of run 22. They are the same as in runs 18 and 21.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Box
-     - Lower left, runs 18 and 20 (um)
-     - Upper right, runs 18 and 20 (um)
-     - Size, runs 18 and 20 (um)
+     - Lower left, run 22 (um)
+     - Upper right, run 22 (um)
+     - Size, run 22 (um)
    * - die
      - 0.00, 0.00
      - 4,924.80, 1,001.70
@@ -144,7 +142,7 @@ routes over the block on TopMetal2 only.
      - supply straps, which are the block's supply pins
      - none, apart from the TopVia2 cuts of the taps
    * - TopMetal2
-     - none (0 shapes in run 21)
+     - none (0 shapes in run 22)
      - supply rails and routes, under rule TM2.bR
 
 ----
@@ -155,11 +153,12 @@ The 112 signal pins lie on the north, south and west edges, grouped by
 interface as summarized below. The east edge has no pin. Each pin is a
 rectangle 0.20 um wide that reaches 0.72 um into the die from its edge.
 Positions are pin centers, along the edge from the origin, read from the
-base database of run 20. The repair round does not move pins, and the final
-databases of runs 20 and 21 hold the same positions. The abstract LEF of the
-hand-off views is written from the final database.
+final database of run 22. Each of the 112 pins has the same layer, size and
+position as in the final database of run 21, so a chip floorplan made for
+release 1.1 keeps its pin positions. The abstract LEF of the hand-off views
+is written from the final database.
 
-The pin placer put 67 of the 112 pins at other positions than in release 1.0
+Release 1.1 put 67 of the 112 pins at other positions than release 1.0
 (run 18). A chip floorplan made for release 1.0 must therefore take the
 positions again from the tables below.
 
@@ -171,7 +170,7 @@ positions again from the tables below.
      - Pins
      - Edge
      - Layer
-     - Span along the edge, run 20 (um)
+     - Span along the edge, run 22 (um)
    * - main clock and reset
      - 2
      - north
@@ -211,7 +210,7 @@ them as the tables below give them.
 The main clock and reset are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 20 (um)
+Pin                   Direction  x, run 22 (um)
 ====================  =========  ==================
 ``clk``               in         2,462.88
 ``rst_n``             in         2,461.92
@@ -220,7 +219,7 @@ Pin                   Direction  x, run 20 (um)
 The demodulator pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 20 (um)
+Pin                   Direction  x, run 22 (um)
 ====================  =========  ==================
 ``dmd_valid``         in         2,460.96
 ``dmd_sot``           in         2,460.00
@@ -261,7 +260,7 @@ Pin                   Direction  x, run 20 (um)
 The framer pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  x, run 20 (um)
+Pin                   Direction  x, run 22 (um)
 ====================  =========  ==================
 ``frm_valid``         out        2,452.32
 ``frm_sot``           out        2,447.52
@@ -302,7 +301,7 @@ Pin                   Direction  x, run 20 (um)
 The ring pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 20 (um)
+Pin                   Direction  y, run 22 (um)
 ====================  =========  ==================
 ``ring_clk``          in         442.26
 ``ring_rst_n``        in         320.46
@@ -329,7 +328,7 @@ Pin                   Direction  y, run 20 (um)
 The scan and test-mode pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 20 (um)
+Pin                   Direction  y, run 22 (um)
 ====================  =========  ==================
 ``scan_en``           in         773.22
 ``test_mode``         in         317.94
@@ -354,7 +353,7 @@ Pin                   Direction  y, run 20 (um)
 The memory-test pins are placed as follows.
 
 ====================  =========  ==================
-Pin                   Direction  y, run 20 (um)
+Pin                   Direction  y, run 22 (um)
 ====================  =========  ==================
 ``bist_en``           in         309.54
 ``bist_start``        in         322.98
@@ -372,15 +371,15 @@ Straps
 The block's supply pins are its TopMetal1 straps, which run the full height
 of the die in pairs of VDD and VSS. Inside the block they reach the cell
 rails through via stacks and the macros through Metal5 straps. Their
-geometry, read from the base database of run 20, is listed below. It is the
-same as in run 18. Pair k is centered at x = k W / 60.
+geometry, read from the final database of run 22, is listed below. It is
+the same as in runs 18 and 21. Pair k is centered at x = k W / 60.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Value, runs 18 and 20
+     - Value, run 22
    * - layer
      - TopMetal1
    * - strap width
@@ -416,8 +415,8 @@ twelve points.
 
    * - i
      - Tap x (um)
-     - VDD strap x, runs 18 and 20 (um)
-     - VSS strap x, runs 18 and 20 (um)
+     - VDD strap x, run 22 (um)
+     - VSS strap x, run 22 (um)
    * - 0
      - 410.40
      - 404.90 to 408.90
@@ -471,46 +470,46 @@ power lies below full load (section `Power`_).
 The drop scales with the current. The table below therefore gives sign-off's
 measured drop, the same at 1.25 times sign-off's power, and an estimate at
 1.25 times full load. The estimate takes the larger of the two full-load
-block power figures of section `Power`_ (70.46 mW by accesses in run 21,
-against 72.9 mW in run 18) and scales sign-off's drop linearly. What is left
-to the chip is counted from the estimate.
+block power figures of section `Power`_ (70.62 mW by accesses in run 22)
+and scales sign-off's drop linearly. What is left to the chip is counted
+from the estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - VDD, run 21
-     - VSS, run 21
+     - VDD, run 22
+     - VSS, run 22
    * - power of sign-off's workload run, typical corner
-     - 40.64 mW
-     - 40.64 mW
+     - 40.62 mW
+     - 40.62 mW
    * - drop in the block at that power, measured
-     - 4.29 mV (0.357%)
-     - 4.80 mV (0.400%)
+     - 4.36 mV (0.363%)
+     - 4.87 mV (0.406%)
    * - worst point
-     - ``eco_drive_1_7`` at 2,025.08, 490.95 um
-     - ``clkbuf_1_1_0_clk_free`` at 2,019.24, 472.88 um
+     - ``u_hist0/place21781`` at 2,026.05, 476.45 um
+     - ``eco_clk_2_5`` at 2,023.08, 472.88 um
    * - drop at 1.25 times sign-off's power
-     - 4.29 x 1.25 = 5.36 mV (0.447%)
-     - 4.80 x 1.25 = 6.00 mV (0.500%)
-   * - share of the 2% limit at sign-off's power
-     - 22.3%
-     - 25.0%
-   * - full-load block power, estimate, run 21
-     - 70.46 mW
-     - 70.46 mW
+     - 4.36 x 1.25 = 5.45 mV (0.454%)
+     - 4.87 x 1.25 = 6.09 mV (0.507%)
+   * - share of the 2% limit at 1.25 times sign-off's power
+     - 22.7%
+     - 25.4%
+   * - full-load block power, estimate, run 22
+     - 70.62 mW
+     - 70.62 mW
    * - drop at 1.25 times full load, estimate
-     - 4.29 x 1.25 x 70.46 / 40.64 = 9.30 mV
-       (0.775%)
-     - 4.80 x 1.25 x 70.46 / 40.64 = 10.40 mV
-       (0.867%)
+     - 4.36 x 1.25 x 70.62 / 40.62 = 9.48 mV
+       (0.790%)
+     - 4.87 x 1.25 x 70.62 / 40.62 = 10.58 mV
+       (0.882%)
    * - share of the 2% limit at 1.25 times full load, estimate
-     - 38.7%
-     - 43.3%
+     - 39.5%
+     - 44.1%
    * - left to the chip at 1.25 times full load, estimate
-     - 24.00 - 9.30 = 14.70 mV (1.225%)
-     - 24.00 - 10.40 = 13.60 mV (1.133%)
+     - 24.00 - 9.48 = 14.52 mV (1.210%)
+     - 24.00 - 10.58 = 13.42 mV (1.118%)
 
 The full-load figure rests on the SRAM estimates of section `Power`_, which
 use the typical macro model alone, so the last three rows are estimates too.
@@ -530,7 +529,7 @@ inputs.
    :widths: 14 22 16 16 16 16
 
    * - Clock
-     - Pin, run 20
+     - Pin, run 22
      - ``func``
      - ``shift``
      - ``bist``
@@ -562,7 +561,7 @@ which is placed beside the pin with its lower left corner at 2,460.00,
 chip's driver sees one input pin and a short net. The capacitance of the pin
 is listed below. It is the buffer's input pin capacitance from the
 standard-cell Liberty plus the wire of the port net from sign-off's
-extraction of run 21, which has 25.8 ohm between the pin and the buffer.
+extraction of run 22, which has 26.6 ohm between the pin and the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -570,28 +569,28 @@ extraction of run 21, which has 25.8 ohm between the pin and the buffer.
 
    * - Corner
      - Buffer input pin (fF)
-     - Wire, run 21 (fF)
-     - Total, run 21 (fF)
+     - Wire, run 22 (fF)
+     - Total, run 22 (fF)
    * - slow
      - 8.00
-     - 1.54
-     - 9.54
+     - 1.59
+     - 9.59
    * - typical
      - 8.57
-     - 1.37
-     - 9.94
+     - 1.42
+     - 9.99
    * - fast
      - 9.25
-     - 1.21
-     - 10.46
+     - 1.25
+     - 10.50
 
 Release 1.0 had no entry buffer. Its ``clk`` net carried 312 fF to six loads
 in ``func`` at slow, so that with the ``sg13g2_buf_2`` driving cell the pin
 read 0.995 ns of slew and 0.64 to 0.81 ns of delay (run 18). With the same
-driving cell the pin of run 21 reads 0.047 ns of slew and 0.024 ns of delay
-at slow, and 0.031 ns and 0.016 ns at typical. These figures were read for
-these notes with OpenSTA on sign-off's database, parasitics and constraints
-of the corner.
+driving cell the pin of run 22 reads 0.047 ns of slew and 0.025 ns of delay
+at slow, and 0.031 ns and 0.016 ns at typical, for a rising edge. These
+figures were read for these notes with OpenSTA on sign-off's database,
+parasitics and constraints of the corner.
 
 Clock tree
 ==========
@@ -607,7 +606,7 @@ power of the specification gives when each gate is open.
 The fifth branch is free and runs below one buffer, ``clk_free_buf``
 (``sg13g2_buf_4``). It serves the registers that must sample while every
 region is asleep and the enable gates of the free units, whose registers
-load through register enables (60 registers and 37 gates in run 21).
+load through register enables (60 registers and 37 gates in run 22).
 Together with the trunk from the entry buffer to the root gates, it is the
 only part of the ``clk`` tree that toggles while the block is idle. Release
 1.1 rebuilt its delay. One chain above ``clk_free_buf`` keeps the branch
@@ -615,63 +614,65 @@ level with the gated regions, and each enable gate takes the rest of its
 delay in a chain below the gate, where it toggles only while the gate is
 open.
 
-The branches of run 21 are listed below with the clock arrival at their
+The branches of run 22 are listed below with the clock arrival at their
 register clock pins in ``func``, counted from the ``clk`` pin. Locations are
-lower left corners, read from the base database of run 20.
+lower left corners, read from the final database of run 22. The root gate
+of lane 0 stands 1.44 um west of its place in run 21, and the other top
+cells of the tree have not moved.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 18 12 12 12 12 12
 
    * - Branch
-     - Location, run 20 (um)
-     - Register clock pins, run 21
-     - Mean at slow, run 21 (ns)
-     - Range at slow, run 21 (ns)
-     - Mean at typical, run 21 (ns)
-     - Mean at fast, run 21 (ns)
+     - Location, run 22 (um)
+     - Register clock pins, run 22
+     - Mean at slow, run 22 (ns)
+     - Range at slow, run 22 (ns)
+     - Mean at typical, run 22 (ns)
+     - Mean at fast, run 22 (ns)
    * - lane 0, root gate ``u_gate_lane[0]``
-     - 1,240.32, 502.74
+     - 1,238.88, 502.74
      - 1,473
-     - 3.627
-     - 3.232 to 4.018
-     - 2.259
-     - 1.493
+     - 3.679
+     - 3.275 to 4.070
+     - 2.292
+     - 1.514
    * - lane 1, root gate ``u_gate_lane[1]``
      - 3,539.04, 502.74
      - 1,466
-     - 3.263
-     - 3.063 to 3.529
-     - 2.052
-     - 1.375
+     - 3.282
+     - 3.102 to 3.544
+     - 2.061
+     - 1.379
    * - trace end, root gate ``u_gate_end``
      - 2,590.56, 370.44
      - 794
-     - 4.054
-     - 3.554 to 4.727
-     - 2.514
-     - 1.653
+     - 4.158
+     - 3.628 to 4.880
+     - 2.573
+     - 1.686
    * - memory test, root gate ``u_gate_bist``
      - 2,381.76, 374.22
      - 157
-     - 3.959
-     - 3.785 to 4.302
-     - 2.439
-     - 1.599
+     - 4.116
+     - 3.778 to 4.487
+     - 2.534
+     - 1.654
    * - free, behind the enable gates
      - 1,967.04, 510.30 (``clk_free_buf``)
      - 716
-     - 3.712
-     - 3.433 to 4.015
-     - 2.301
-     - 1.520
+     - 3.667
+     - 3.489 to 3.974
+     - 2.279
+     - 1.513
    * - free, free registers
      - as above
      - 60
-     - 3.536
-     - 3.441 to 3.724
-     - 2.198
-     - 1.471
+     - 3.551
+     - 3.484 to 3.694
+     - 2.208
+     - 1.480
 
 The port budgets count from the mean over all registers of the clock
 (section `Insertion delay`_), not from a branch. The chip needs no other
@@ -690,7 +691,7 @@ treat its clock pin as a sink with the mean arrival as insertion delay. Skew
 is the latest less the earliest arrival over the register clock pins of the
 clock. The port-register spread is the largest distance from the mean of a
 register on a port path, which sign-off holds to 3% of the period or 500 ps,
-whichever is larger. The figures of run 21 are listed below. They are the
+whichever is larger. The figures of run 22 are listed below. They are the
 same in the three modes.
 
 .. list-table::
@@ -699,71 +700,73 @@ same in the three modes.
 
    * - Clock
      - Corner
-     - Earliest, run 21 (ns)
-     - Mean, run 21 (ns)
-     - Latest, run 21 (ns)
-     - Skew, run 21 (ns)
-     - Port-register spread, run 21 (ns)
+     - Earliest, run 22 (ns)
+     - Mean, run 22 (ns)
+     - Latest, run 22 (ns)
+     - Skew, run 22 (ns)
+     - Port-register spread, run 22 (ns)
      - Spread limit (ns)
    * - ``clk``
      - slow
-     - 3.063
-     - 3.609
-     - 4.727
-     - 1.664
-     - 0.336
+     - 3.102
+     - 3.647
+     - 4.880
+     - 1.778
+     - 0.321
      - 0.5 (1.2 in ``shift``)
    * - ``clk``
      - typical
-     - 1.935
-     - 2.249
-     - 2.910
-     - 0.975
-     - 0.191
+     - 1.957
+     - 2.273
+     - 3.001
+     - 1.044
+     - 0.186
      - 0.5 (1.2 in ``shift``)
    * - ``clk``
      - fast
-     - 1.310
-     - 1.490
-     - 1.906
-     - 0.596
-     - 0.155
+     - 1.322
+     - 1.505
+     - 1.964
+     - 0.642
+     - 0.107
      - 0.5 (1.2 in ``shift``)
    * - ``ring_clk``
      - slow
-     - 2.002
-     - 2.166
-     - 2.385
-     - 0.383
-     - 0.214
+     - 2.005
+     - 2.188
+     - 2.397
+     - 0.393
+     - 0.204
      - 1.2
    * - ``ring_clk``
      - typical
-     - 1.180
-     - 1.321
-     - 1.453
-     - 0.273
-     - 0.132
+     - 1.179
+     - 1.335
+     - 1.460
+     - 0.281
+     - 0.148
      - 1.2
    * - ``ring_clk``
      - fast
-     - 0.718
-     - 0.845
-     - 0.937
-     - 0.219
-     - 0.122
+     - 0.716
+     - 0.853
+     - 0.940
+     - 0.223
+     - 0.132
      - 1.2
 
-At slow the port-register spread of ``clk`` is 0.336 ns, within its 0.5 ns
+At slow the port-register spread of ``clk`` is 0.321 ns, within its 0.5 ns
 limit. It is set by ``g_lane[1].u_tap_bank/_1448_``, whose clock arrives at
-3.273 ns, before the mean of 3.609 ns. In run 20 the spread was 0.502 ns,
-over the limit, on ``g_lane[1].u_trace_buf/_1050_``, which arrived 0.502 ns
-before the mean, because the repair round then moved only late port-path
-registers. The repair round of run 21 added ``sg13g2_buf_2`` stages in front
-of the clock pin of three early port-path registers, for example
-``g_lane[1].u_tap_bank/_1255_`` (3.325 ns against a mean of 3.817 ns at slow
-by its own extraction, 2 stages). At typical and fast the spread is within
-the limit, and ``ring_clk`` is well within its limit at every corner.
+3.326 ns, before the mean of 3.647 ns. As in release 1.1, the repair round
+of run 22 added buffer stages in front of the clock pin of three early
+port-path registers, for example ``g_lane[1].u_tap_bank/_1255_`` (3.366 ns
+against a mean of 3.862 ns at slow by its own extraction, 2 stages). At
+typical and fast the spread is within the limit, and ``ring_clk`` is well
+within its limit at every corner. The skew of ``clk`` at slow grew from
+1.664 ns in run 21 to 1.778 ns. The latest register, in the trace-end
+branch, arrives 0.153 ns later than in run 21 and the earliest 0.039 ns
+later. Skew has no limit of its own, and the port budgets count from the
+mean.
 
 The register clock pins behind the two clocks are counted below.
 
@@ -772,8 +775,8 @@ The register clock pins behind the two clocks are counted below.
    :widths: 40 30 30
 
    * - Clock
-     - Register clock pins, run 21
-     - Registers on port paths, run 21
+     - Register clock pins, run 22
+     - Registers on port paths, run 22
    * - ``clk``
      - 4,666
      - 84
@@ -784,34 +787,33 @@ The register clock pins behind the two clocks are counted below.
 Slack
 =====
 
-The worst slack of each mode in run 21 is listed below. Hold is given at
+The worst slack of each mode in run 22 is listed below. Hold is given at
 slow as well as at fast, because the two corners can set it on different
-paths. The worst setup path runs from ``g_lane[0].u_lane/_18919_/Q`` to
-``g_lane[0].u_lane/_18409_/D``. The worst hold path at slow runs from
-``g_lane[0].u_lane/_18357_`` to ``g_lane[0].u_lane/_18257_/SCD``, and at
-fast from ``g_lane[0].u_lane/_18985_`` to ``g_lane[0].u_lane/_18823_/SCD``.
-Setup and hold are met at every corner.
+paths. The worst setup path runs from ``u_norm/_8847_/Q`` to
+``u_norm/_8871_/D``. The worst hold path at slow runs from ``_7530_/Q`` to
+``u_hist0/_540_/D``, and at fast from ``g_lane[1].u_trace_buf/_1081_/Q`` to
+``u_hist1/_543_/SCD``. Setup and hold are met at every corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Mode
-     - Setup at slow, run 21 (ns)
-     - Hold at slow, run 21 (ns)
-     - Hold at fast, run 21 (ns)
+     - Setup at slow, run 22 (ns)
+     - Hold at slow, run 22 (ns)
+     - Hold at fast, run 22 (ns)
    * - ``func``
-     - 0.112
-     - 0.142
-     - 0.060
+     - 0.143
+     - 0.075
+     - 0.056
    * - ``shift``
-     - 14.831
-     - 0.142
-     - 0.060
+     - 14.891
+     - 0.075
+     - 0.056
    * - ``bist``
-     - 0.112
-     - 0.142
-     - 0.060
+     - 0.143
+     - 0.075
+     - 0.056
 
 The slack of the port paths against the budgets of section `Port budgets`_
 is listed below for the ``func`` mode, whose figures the ``bist`` mode
@@ -819,36 +821,36 @@ repeats. The ``shift`` mode has more slack on the scan and memory-test
 ports, because its period is 40 ns. Every port path has its smallest hold
 slack at fast. The worst setup path from ``dmd_*`` runs from ``dmd_valid``
 to ``_7259_/GATE``, and the smallest hold slack of a port path is on
-``frm_phase0[9]``.
+``scan_in[7]``, into ``_7570_/SCD``.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Ports
-     - Setup at slow, run 21 (ns)
-     - Hold at fast, run 21 (ns)
+     - Setup at slow, run 22 (ns)
+     - Hold at fast, run 22 (ns)
    * - ``dmd_*``
-     - 1.618
-     - 0.177
+     - 1.331
+     - 0.211
    * - ``frm_*``
-     - 2.803
-     - 0.065
+     - 2.416
+     - 0.212
    * - ``ring_in_*``
-     - 14.831
-     - 0.158
+     - 14.891
+     - 0.173
    * - ``ring_out_*``
-     - 18.806
-     - 0.146
+     - 18.749
+     - 0.166
    * - ``scan_in[*]``
-     - 1.395
-     - 0.115
+     - 1.285
+     - 0.142
    * - ``scan_out[*]``
-     - 2.056
+     - 2.060
      - 0.238
    * - ``bist_done``, ``bist_fail``
-     - 2.666
-     - 0.365
+     - 2.810
+     - 0.291
 
 ------------
 Port budgets
@@ -1020,10 +1022,12 @@ the synchronizers.
 Scan
 ----
 
-Each flop is on one of eight scan chains, stitched by placement after
-synthesis. The chains and their lengths on the final netlist of run 21 are
-listed below. ``scan_out`` is tied to 0 in the RTL, so the chains exist only
-in the netlist, which also gives the order of the flops on each chain.
+Each functional flop is on one of eight scan chains, stitched by placement
+after synthesis. The chains and their lengths on the final netlist of run
+22 are listed below. ``scan_out`` is tied to 0 in the RTL, so the chains
+exist only in the netlist, which also gives the order of the flops on each
+chain. The 98 spare flops, a scan flop and a flop with reset in each spare
+group, are on no chain (section `Spare cells`_).
 
 .. list-table::
    :header-rows: 1
@@ -1033,7 +1037,7 @@ in the netlist, which also gives the order of the flops on each chain.
      - Clock
      - Input
      - Output
-     - Flops, run 21
+     - Flops, run 22
    * - 0
      - ``clk``
      - ``scan_in[0]``
@@ -1093,17 +1097,20 @@ A shift runs as follows.
 #. A bit applied to a chain's input appears at its output after as many
    cycles of its clock as the chain has flops.
 
-The result of the shift simulation on the final netlist of run 21 is given
-below.
+The result of the shift simulation on the final netlist of run 22 is given
+below. It comes from the second run of ``make checks`` at commit c672634
+(section `Block`_).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Check
-     - Result, run 21
+     - Result, run 22
    * - shift of a 200-bit pattern through each chain at 25 MHz
      - all eight chains passed, with each bit in order
+   * - unused spare scan flops off the chains
+     - 49
 
 No capture mode is timed, and no test pattern set has been made for the
 block.
@@ -1138,7 +1145,7 @@ of macros at a time. The sequence below starts from normal operation with
 
 A test is started again from its first group by a new edge on ``bist_start``
 (low for at least 3 ``clk`` cycles first). The simulation on the final
-netlist of run 21 gave the results below. The planted fault holds bit 5 of
+netlist of run 22 gave the results below. The planted fault holds bit 5 of
 the read data of lane 0's first trace macro at 0.
 
 .. list-table::
@@ -1146,7 +1153,7 @@ the read data of lane 0's first trace macro at 0.
    :widths: 40 60
 
    * - Item
-     - Result, run 21
+     - Result, run 22
    * - run time, ``bist_start`` edge to ``bist_done`` high
      - 26,108 ``clk`` cycles (217.6 us)
    * - good macros
@@ -1166,44 +1173,48 @@ quarter load one such trace in four trace slots, and idle no traces with the
 ring clock running. The figures below were taken at the typical corner on
 the final netlist with its extracted parasitics. The standard-cell figures
 of each load come from the power-ratio script of ``make checks`` on the
-final database of run 21, and are listed below beside release 1.0's (run
-18).
+final database of run 22, in the second run of ``make checks`` at commit
+c672634 (section `Block`_). Since commit a3835a6 the power scripts give the
+SRAM read data the activity of the dump (section `Open items`_). Run 21's
+figures are listed beside them as the corrected script gives them on run
+21's final database.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 13 13 13 9 32
 
    * - Load
+     - Standard cells, run 22 (mW)
+     - Share of full load, run 22
      - Standard cells, run 21 (mW)
-     - Share of full load, run 21
-     - Standard cells, run 18 (mW)
      - Limit
      - Activity
    * - idle
-     - 1.84
+     - 1.85
      - 4.7%
-     - 4.64
+     - 1.84
      - 15%
      - bench run ``test=idle``, 4,000 ``clk`` cycles from 1,000 cycles after
        the main reset ends (cycles 1,038 to 5,038)
    * - quarter
-     - 11.53
-     - 29.5%
-     - 14.24
+     - 11.54
+     - 29.4%
+     - 11.55
      - 40%
      - bench run ``test=quarter``, four trace slots from the first
        start-of-trace (cycles 389 to 19,013)
    * - full
-     - 39.06
+     - 39.21
      - 100%
-     - 41.51
+     - 39.23
      -
      - bench run ``test=workload``, three trace slots from the second
        start-of-trace (cycles 5,044 to 19,012)
 
-Idle standard-cell power is 1.84 mW, within the 2.3 mW that the
-specification sets for release 1.1 in section Idle power budget, and quarter
-and full load lie below run 18's, as that section requires.
+Idle standard-cell power is 1.85 mW, within the 2.3 mW that the
+specification sets in section Idle power budget, and quarter and full load
+lie below release 1.0's (14.24 and 41.51 mW in run 18), as that section
+requires. The spare cells do not switch, so they add only their leakage.
 
 Sign-off's power check gave the figures below for the whole block over the
 whole workload run (245.2 us), which is not full load (section
@@ -1214,25 +1225,25 @@ whole workload run (245.2 us), which is not full load (section
    :widths: 40 30 30
 
    * - Item
+     - Run 22 (mW)
      - Run 21 (mW)
-     - Run 18 (mW)
    * - whole block
+     - 40.62
      - 40.64
-     - 43.15
    * - of which macros
      - 8.75
      - 8.75
    * - of which clock network
+     - 14.85
      - 14.86
-     - 17.29
 
 The SRAM estimates, the activity, the breakdown by clock-network group and
 the checksums below come from the breakdown and table steps of ``make
-power`` (``scripts/power_groups.tcl`` and ``scripts/power_table.py``). These
-were run for these notes on the output of run 21's power-ratio script, with
-the final database and parasitics of that run. The simulations were not run
-again. The breakdown gave the same standard-cell totals as the power-ratio
-script.
+power`` (``scripts/power_groups.tcl`` and ``scripts/power_table.py``) at
+commit c672634. These were run for these notes on the output of run 22's
+power-ratio script, with the final database and parasitics of that run. The
+simulations were not run again. The breakdown gave the standard-cell totals
+of the power-ratio script to within 0.002 mW.
 
 The idle standard-cell power is split by clock-network group below. The
 free ``clk`` tree is every ungated buffer and delay cell of ``clk``, from the
@@ -1243,55 +1254,59 @@ entry buffer to the root gates, the enable gates and the free registers.
    :widths: 36 16 16 16 16
 
    * - Group
-     - Cells, run 18
-     - Idle, run 18 (mW)
      - Cells, run 21
      - Idle, run 21 (mW)
+     - Cells, run 22
+     - Idle, run 22 (mW)
    * - free ``clk`` tree
-     - 210
-     - 3.36
      - 75
      - 1.08
+     - 76
+     - 1.09
    * - root gates
      - 4
      - 0.01
      - 4
      - 0.01
    * - enable gates on the free branch
-     - 33
+     - 37
      - 0.07
      - 37
      - 0.07
    * - free registers
-     - 155
-     - 0.80
+     - 60
+     - 0.31
      - 60
      - 0.31
    * - gated ``clk`` trees and registers
-     - 6,792
-     - 0.17
      - 7,096
      - 0.16
+     - 7,097
+     - 0.16
    * - ``ring_clk`` domain
-     - 524
-     - 0.22
+     - 511
+     - 0.21
      - 511
      - 0.21
    * - data logic and macro leakage
-     - 39,600
-     - 0.02
      - 39,583
+     - 0.01
+     - 40,356
      - 0.01
    * - standard cells and macro leakage
      -
-     - 4.64
+     - 1.85
      -
      - 1.85
 
+The data logic of run 22 includes the 784 spare cells. Release 1.0 (run 18)
+drew 4.64 mW at idle, of which 3.36 mW in its free ``clk`` tree.
+
 The activity behind the three windows is given below in toggles per ``clk``
 cycle, with the share of time high in parentheses. A bus figure is the mean
-of its bits, and the enable figures are the mean over the macros that have
-the port (all fourteen for ``A_MEN``, the two histogram macros for
+of its bits, the read data figure is the mean over the 832 data outputs of
+the fourteen macros, and the enable figures are the mean over the macros
+that have the port (all fourteen for ``A_MEN``, the two histogram macros for
 ``B_MEN``).
 
 .. list-table::
@@ -1299,9 +1314,9 @@ the port (all fourteen for ``A_MEN``, the two histogram macros for
    :widths: 28 24 24 24
 
    * - Signal
-     - Idle, run 21
-     - Quarter, run 21
-     - Full, run 21
+     - Idle, run 22
+     - Quarter, run 22
+     - Full, run 22
    * - ``clk``
      - 2.0000 (0.50)
      - 2.0000 (0.50)
@@ -1322,6 +1337,10 @@ the port (all fourteen for ``A_MEN``, the two histogram macros for
      - 0
      - 0.0935 (0.46)
      - 0.3618 (0.57)
+   * - SRAM read data
+     - 0
+     - 0.0048 (0.14)
+     - 0.0316 (0.37)
    * - ``A_MEN``
      - 0
      - 0.0642 (0.07)
@@ -1333,24 +1352,26 @@ the port (all fourteen for ``A_MEN``, the two histogram macros for
 
 The activity is taken from the bench runs on the final netlist, without cell
 delays, so glitch power is left out. The power-ratio script found activity
-for 98.1% of the pins in each of its three runs. It dumps the activity from
+for 98.2% of the pins in each of its three runs. It dumps the activity from
 a copy of the bench with one added statement (``ring_clk = 1'b0;``), which
 works round a fault in the SAIF tracing of Verilator. Leakage was measured
 at typical only.
 
 The two full-load figures for the standard cells differ. The standard-cell
-part of sign-off's figure is 31.89 mW in run 21 (40.64 mW less 8.75 mW of
-macros), against 39.06 mW from the power-ratio script of the same run. An
+part of sign-off's figure is 31.87 mW in run 22 (40.62 mW less 8.75 mW of
+macros), against 39.21 mW from the power-ratio script of the same run. An
 analysis on run 18, where the two were 34.40 and 41.51 mW, traced the
 difference of 7.11 mW. The window explains 6.81 mW of it. Sign-off averages
 the whole workload run from time 0 to the bench's end (29,422 ``clk``
 cycles), which includes reset, configuration, the first trace's input and
 the last traces' readback, while the script takes three steady trace slots.
-The rest comes from the Liberty files that sign-off reads. Its copy of the
+The rest came from the Liberty files that sign-off reads. Its copy of the
 typical standard-cell library from the ORFS platform (revision 0.1.3,
-against the kit's 0.1.4) gives 0.45 mW less, and its own SRAM views give
-0.15 mW more. The script's figure is therefore the full-load figure. The
-difference of 7.17 mW in run 21 was not analyzed again.
+against the kit's 0.1.4) gave 0.45 mW less, and its own SRAM views gave
+0.15 mW more. The script's figure
+is therefore the full-load figure. The difference is 7.34 mW in run 22,
+against 7.17 mW in run 21 before the correction of the power scripts, which
+added 0.17 mW to the script's figure of run 21. It was not analyzed again.
 
 ``make power`` also estimates the SRAM power in each window, in two ways.
 The kit's macro Liberty gives one scalar energy per clock edge for each
@@ -1366,48 +1387,48 @@ The block figures add the standard-cell power of the same window.
    :widths: 20 20 20 20 20
 
    * - Load
-     - SRAM by analysis, run 21 (mW)
-     - SRAM by accesses, run 21 (mW)
-     - Block by analysis, run 21 (mW)
-     - Block by accesses, run 21 (mW)
+     - SRAM by analysis, run 22 (mW)
+     - SRAM by accesses, run 22 (mW)
+     - Block by analysis, run 22 (mW)
+     - Block by accesses, run 22 (mW)
    * - idle
      - 0.005
      - 0.005
-     - 1.849
-     - 1.849
+     - 1.854
+     - 1.854
    * - quarter
      - 0.620
      - 6.564
-     - 12.150
-     - 18.093
+     - 12.164
+     - 18.108
    * - full
      - 14.963
      - 31.402
-     - 54.020
-     - 70.460
+     - 54.177
+     - 70.617
 
 The two estimates differ by a factor of two at full load, and sign-off's
-macro figure of 8.75 mW over the whole workload run (run 21) is lower than
+macro figure of 8.75 mW over the whole workload run (run 22) is lower than
 either. None of them has been compared with a measured macro. At idle the
 SRAM power is leakage alone, because no enable is raised. The larger
-full-load figure, 70.46 mW by accesses, is the one that section
+full-load figure, 70.62 mW by accesses, is the one that section
 `Static IR drop`_ scales.
 
 The power table names the files that it read by their md5 checksums. Those
-of run 21 are listed below.
+of run 22 are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - File
-     - md5, run 21
+     - md5, run 22
    * - final database
-     - ``9ea6315b3b9b0886c15db24bf04db044``
+     - ``7d7c9fa9fa45507978679fed59627472``
    * - final netlist
-     - ``576a898f8cf82ebd998a5acac80c5720``
+     - ``0c63821d4030b0e2c1fd7af43617c9e6``
    * - extracted parasitics
-     - ``73bcef88ad67ed1612bd4c101fdef804``
+     - ``b7813647e5a943e8490efdd9ce53cf54``
 
 -----------
 Spare cells
@@ -1421,7 +1442,10 @@ flop, a clock gate and four ``sg13g2_tielo`` cells, 16 cells in all. Every
 spare input is tied low through its own group's tie cells, the outputs are
 open, and the flops and clock gates have their clocks tied low, so the
 spares never switch. They are on no scan chain. Every functional standard
-cell lies within 250 um of a complete group.
+cell lies within 250 um of a complete group. In run 22 the farthest
+functional cell, ``g_lane[1].u_lane/_18008_``, lies 227.7 um from its
+nearest complete group, as the spare reach script of ``make checks`` gives
+it.
 
 A change that uses spares keeps every base layer of the block, its pins and
 its abstract, so the chip's LEF and the block's place stay as they are. The
@@ -1441,10 +1465,10 @@ The block carries no fill on any layer. The chip's fill must cover the
 block's area on every layer from Activ to TopMetal2, inside the outline and
 between the block's own shapes, so that the kit's density rules hold on the
 chip. A fill that treats the block as a keep-out cannot meet them, because
-every window over the block is below the window minimum on Metal2, Metal4
-and Metal5.
+every window over the block is below the window minimum on Metal2 and
+Metal5, as are 22 of the 24 windows on Metal4 (run 22).
 
-The kit's density deck was run on the GDS of run 21 with ``make density``,
+The kit's density deck was run on the GDS of run 22 with ``make density``,
 which writes the deck's markers and log and a table of the measured figures
 into ``build/density``. The die of the block (4,924.80 x 1,001.70 um,
 4,933,172 um2) was taken as the chip area, and the windows are those of the
@@ -1457,7 +1481,7 @@ rule. The script of the target (``scripts/density.py``) measures every
 window on the layers as the deck derives them and agrees with the deck on
 the global figures and on the worst window of each broken rule.
 
-The figures of run 21 are listed below against the kit's limits. A window
+The figures of run 22 are listed below against the kit's limits. A window
 figure is the sparsest window for a minimum and the densest for a maximum.
 
 .. list-table::
@@ -1466,59 +1490,59 @@ figure is the sparsest window for a minimum and the densest for a maximum.
 
    * - Layer
      - Global min / max
-     - Global, run 21
+     - Global, run 22
      - Window min / max
-     - Sparsest window, run 21
-     - Densest window, run 21
-     - Deck markers, run 21
+     - Sparsest window, run 22
+     - Densest window, run 22
+     - Deck markers, run 22
    * - Activ
      - 35% / 55%
-     - 31.52%
+     - 31.55%
      - 25% / 65%
-     - 28.62%
-     - 34.16%
+     - 28.67%
+     - 34.20%
      - AFil.g
    * - GatPoly
      - 15% / none
-     - 23.62%
+     - 23.57%
      - none
      -
      -
      - none
    * - Metal1
      - 35% / 60%
-     - 26.38%
+     - 26.46%
      - 25% / 75%
-     - 17.96%
-     - 30.90%
+     - 18.07%
+     - 31.01%
      - M1.j, M1Fil.h (12 windows)
    * - Metal2
      - 35% / 60%
-     - 18.99%
+     - 19.01%
      - 25% / 75%
-     - 11.20%
-     - 22.74%
+     - 11.23%
+     - 22.75%
      - M2.j, M2Fil.h (24 windows)
    * - Metal3
      - 35% / 60%
-     - 22.09%
+     - 22.07%
      - 25% / 75%
-     - 12.40%
-     - 28.60%
-     - M3.j, M3Fil.h (18 windows)
+     - 12.42%
+     - 28.43%
+     - M3.j, M3Fil.h (20 windows)
    * - Metal4
      - 35% / 60%
      - 21.61%
      - 25% / 75%
-     - 11.79%
-     - 24.99%
-     - M4.j, M4Fil.h (24 windows)
+     - 11.80%
+     - 25.03%
+     - M4.j, M4Fil.h (22 windows)
    * - Metal5
      - 35% / 60%
-     - 8.72%
+     - 8.75%
      - 25% / 75%
-     - 4.34%
-     - 14.31%
+     - 4.35%
+     - 14.42%
      - M5.j, M5Fil.h (24 windows)
    * - TopMetal1
      - 25% / 70%
@@ -1556,33 +1580,33 @@ toward its 25%.
    :widths: 16 28 28 28
 
    * - Layer
-     - Global, to the minimum, run 21 (um2)
-     - Sparsest window, to 25%, run 21 (um2)
-     - Headroom to the window maximum, densest window, run 21
+     - Global, to the minimum, run 22 (um2)
+     - Sparsest window, to 25%, run 22 (um2)
+     - Headroom to the window maximum, densest window, run 22
    * - Activ
-     - 171,694 (3.48 points)
+     - 169,970 (3.45 points)
      - none
-     - 30.84 points
+     - 30.80 points
    * - Metal1
-     - 425,148 (8.62 points)
-     - 45,052 (7.04 points)
-     - 44.10 points
+     - 421,450 (8.54 points)
+     - 44,330 (6.93 points)
+     - 43.99 points
    * - Metal2
-     - 789,574 (16.01 points)
-     - 88,300 (13.80 points)
-     - 52.26 points
+     - 788,945 (15.99 points)
+     - 88,112 (13.77 points)
+     - 52.25 points
    * - Metal3
-     - 636,994 (12.91 points)
-     - 80,654 (12.60 points)
-     - 46.40 points
+     - 637,960 (12.93 points)
+     - 80,482 (12.58 points)
+     - 46.57 points
    * - Metal4
-     - 660,789 (13.39 points)
-     - 84,568 (13.21 points)
-     - 50.01 points
+     - 660,407 (13.39 points)
+     - 84,496 (13.20 points)
+     - 49.97 points
    * - Metal5
-     - 1,296,680 (26.28 points)
-     - 132,236 (20.66 points)
-     - 60.69 points
+     - 1,295,079 (26.25 points)
+     - 132,179 (20.65 points)
+     - 60.58 points
    * - TopMetal1
      - 760,491 (15.42 points)
      - no window rule
@@ -1595,10 +1619,11 @@ toward its 25%.
 On Metal1 to Metal5 the fill must therefore add from about 7 to 21
 percentage points in the sparsest window, while the global maximum (60%)
 and the window maximum (75%) leave at least 33 points above the block's
-figures. The deck ran for 1,077 s with four threads, mostly on one core, and
-its log gives at most 1.3 GB. The whole target took 21 min 17 s, with a peak
-of 1.7 GB. The density check of sign-off (``density`` under
-``[decks]``) is meant for a layout with fill and is not set for the block.
+figures. On run 22 the deck ran for 1,273 s with four threads, and its log
+gives at most 1.2 GB. The whole target took about 25 minutes, from the
+deck's start to the writing of the table. Its peak memory was not measured.
+The density check of sign-off (``density`` under ``[decks]``) is meant for
+a layout with fill and is not set for the block.
 
 --------------
 Hand-off views
@@ -1606,13 +1631,14 @@ Hand-off views
 
 The views are written from the final database into ``build/views`` by the
 commands below, and ``make views`` writes all of them. None is committed.
-For run 21, ``make views`` wrote every file in the table from the run's
+For run 22, ``make views`` wrote every file in the table from the run's
 final database, and ``make check-views`` passed. The check found the same
 114 ports (the 112 signal pins and the two supplies) in the netlists, the
 LEF, the GDS pin labels and each of the three Liberty files, and the two
-clocks as clock pins in the LEF and in each Liberty file. The case with a
-renamed LEF pin (``make check-views-case``) failed as it must on the views
-of run 18 and again on those of run 21, with the lines below.
+clocks as clock pins in the LEF and in each Liberty file. The LEF of run 22
+is the same file, byte for byte, as that of run 21. The case with a renamed
+LEF pin (``make check-views-case``) failed as it must on the views of run
+22, as on those of runs 18 and 21, with the lines below.
 
 .. code-block:: text
 
@@ -1620,10 +1646,12 @@ of run 18 and again on those of run 21, with the lines below.
    FAIL views GDS pin labels against LEF pins: only in GDS: ring_rst_n; only in LEF: ring_reset_n
    views failed on its case as it must
 
-Each of the three Liberty sessions of run 21 reported 274 drivers that the SPEF
-view leaves unannotated (272 in run 18), where sign-off's own extraction
-left none of the 47,727 loaded nets without parasitics. These nets were not
-examined. The figures in these notes were not read from the views.
+Each of the three Liberty sessions of run 22 reported 862 drivers that the
+SPEF view leaves unannotated (274 in run 21), where sign-off's own
+extraction left none of the 47,898 loaded nets without parasitics. The rise
+of 588 equals the number of spare outputs, 12 in each of the 49 groups,
+which are left open, but these drivers were not examined. The figures in
+these notes were not read from the views.
 
 .. list-table::
    :header-rows: 1
@@ -1668,21 +1696,21 @@ examined. The figures in these notes were not read from the views.
 The kit gives the macros' fast model at 1.32 V and -55 C only, so the fast
 views pair it with the standard cells at 1.32 V and -40 C.
 
-The views of release 1.0 do not fit release 1.1, whose pins have moved.
+The views of release 1.0 do not fit releases 1.1 and 1.2, whose pins have
+moved. The LEF of release 1.1 fits release 1.2, but its other views do not,
+because the netlist and layout have changed.
 
 ----------
 Open items
 ----------
 
-Sign-off's pending list is empty. Run 21 passed every item of sign-off. The
-item that run 20 failed, the port-register spread of ``clk`` at slow (0.502
-ns against 0.5 ns), is 0.336 ns in run 21, within the limit.
+Sign-off's pending list is empty. Run 22 passed every item of sign-off.
 
-In run 21 no pin is over its slew, load or fanout limit at any corner. The
-closest load at slow is 62.70 fF against 64 fF (``A_DOUT[22]`` of lane 0's
+In run 22 no pin is over its slew, load or fanout limit at any corner. The
+closest load at slow is 62.75 fF against 64 fF (``A_DOUT[22]`` of lane 0's
 tap macro 3). The macro pin closest to its slew limit at slow is
-``A_DIN[20]`` of lane 1's trace macro 1, at 0.595 ns against 0.595 ns. The
-worst register clock-pin slew is 102.0 ps at typical against 150 ps
+``A_DIN[56]`` of lane 0's trace macro 1, at 0.578 ns against 0.595 ns. The
+worst register clock-pin slew is 111.6 ps at typical against 150 ps
 (``g_lane[1].u_trace_buf/_1013_/CLK``).
 
 Two faults of the repair round were analyzed on run 18, as the run record
@@ -1698,23 +1726,29 @@ switches to global routes that the routed nets do not have, and the resizer
 stops with RSZ-0074. This happened three times in run 18.
 
 The aim for release 1.1 was a repair round that converges in two repairs.
-Run 21 did not reach it. Its round needed three repairs, which added 470
-cells. The first repair estimated setup at +0.074 ns, and the next
-extraction read +0.077 ns. The buffers of the second repair read a setup
-miss of 0.030 ns once extracted, and the third repair cleared it (+0.112 ns
-at the last extraction). No resizer command stopped with RSZ-0074. The
-causes are still in the flow, so a round that buffers many long nets can
-again estimate far from its extraction, and RSZ-0074 can occur again. A
-trial patch that estimates the edited nets was run from run 18's base
-database and was not taken into the flow.
+Run 21 needed three. The round of run 22 needed two repairs, which added
+434 cells. The first repair estimated setup at +0.175 ns, and the next
+extraction read +0.103 ns with a hold miss of 0.111 ns. The second repair
+cleared the hold miss, and the last extraction read +0.142 ns of setup and
++0.056 ns of hold. No resizer command stopped with RSZ-0074. The causes are
+still in the flow, so a round that buffers many long nets can again
+estimate far from its extraction, and RSZ-0074 can occur again. A trial
+patch that estimates the edited nets was run from run 18's base database
+and was not taken into the flow.
 
-The power-ratio script reads the kit's SRAM views, whose read data arc from
-the clock is of type ``rising_edge``. With them the analysis gives no
-toggles to the 832 SRAM output pins or to the cells that they drive, though
-the dump has their activity, and its annotation check still counts these
-pins as read. The analysis on run 18 put the effect at about 0.18 mW, by
-which the script's full-load figure is low (41.69 mW with sign-off's SRAM
-views against 41.51 mW). The same views are read in run 21.
+The open item of release 1.1 on the SRAM read data is closed. The kit's
+SRAM views give the read data an arc from the clock of type
+``rising_edge``, and OpenROAD's propagation of the dumped activity does not
+cross it, so the power scripts gave no toggles to the 832 SRAM output pins
+or to the cells that they drive, though the dump has their activity. Since
+commit a3835a6 the power scripts take each macro output off its net once
+the delays are found, so that its loads start the propagation with their
+own dumped activity. On run 21's final database the corrected script gives
+39.23 mW at full load against 39.06 mW, 11.55 mW at quarter load against
+11.53 mW, and the same 1.84 mW at idle. The figures of run 22 in section
+`Power`_ come from the corrected script. The switching of the read data
+nets themselves, about 0.05 mW at full load, is still outside the
+analysis.
 
 Sign-off's IR-drop check runs at the power of its whole workload run, which
 lies below full load, and its limit of 1.6% (2% divided by 1.25) takes that
@@ -1722,26 +1756,37 @@ power as full load. The drop at 1.25 times full load in section
 `Static IR drop`_ is therefore an estimate scaled from sign-off's drop, and
 no IR-drop run at full load has been made.
 
-In run 21 every script of ``make checks`` passed. The results of the scan
-shift, the four-state check after reset and the memory test are given in
-sections `Scan`_ and `Memory test`_, and those of the power-ratio script in
-section `Power`_. The gated-flop script counted 4,957 of the 5,026 flops
-(98.6%) behind clock gates, against the 90% that the specification
-requires.
+In the ``make signoff`` of run 22 the scan shift script failed, because it
+counted the 49 spare scan flops as flops missing from the chains (section
+`Block`_). After its fix, the second run of ``make checks`` on the same
+build passed every script. The results of the scan shift, the four-state
+check after reset and the memory test are given in sections `Scan`_ and
+`Memory test`_, and those of the power-ratio script in section `Power`_.
+The gated-flop script counted 4,957 of the 5,026 flops (98.6%) behind clock
+gates, against the 90% that the specification requires. It leaves out the
+98 spare flops and the 49 spare clock gates, whose clocks are tied low. The
+spare reach script found the 49 groups with all 784 cells and every
+functional cell within 250 um of a complete group.
+
+The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
+were run on the GDS of run 22 with ``make drc-extra``, a DRC-only run of
+the sign-off command. The deck ran 862 rules in 5,696 s and found no
+violation, with the macros as black boxes. They were not run on the GDS of
+run 21.
 
 The clock-slew script does not apply, because the constraints set no
 clock-path transition limit. The clock pins are therefore held only to
 their Liberty limits, which sign-off checks.
 
-The following were not checked in run 21.
+The following were not checked in run 22.
 
-- The 274 drivers that the SPEF view leaves unannotated were not examined
+- The 862 drivers that the SPEF view leaves unannotated were not examined
   (section `Hand-off views`_).
-- The kit's extra DRC rules (``make drc-extra``), which sign-off leaves out
-  above 10,000 cells, were not run on the GDS of run 21. They were run on
-  the GDS of run 18 only.
 - DRC and LVS treat the macros as black boxes.
-- The kit's density rules break their minimums on the GDS of run 21,
+- No metal-only change has been made with the spare groups, so the
+  procedure in the specification's section Metal-only ECO procedure has not
+  been run on the block.
+- The kit's density rules break their minimums on the GDS of run 22,
   because the block has no fill. They hold only once the chip's fill is
   placed (section `Density and fill`_), and they have not been run on a
   chip layout with fill.
@@ -1767,39 +1812,44 @@ The figures of these notes were taken from the runs as listed below.
    * - Figures
      - Source
    * - boxes, pins, straps, locations of the clock tree's top cells
-     - the base database of run 20 (``base/6_final.odb``), read with
+     - the final database of run 22 (``eco/6_final.odb``), read with
        OpenROAD (``read_db``) for these notes, and compared with the final
-       databases of runs 20 and 18. The boxes and pins were also compared
-       with the final database of run 21.
+       database of run 21
    * - TopMetal2 shapes
-     - the TopMetal2 script of ``make checks`` on the GDS of run 21
+     - the TopMetal2 script of ``make checks`` on the GDS of run 22
    * - insertion delay, skew, port-register spread, slack, port slack
-     - the sign-off report of run 21 and its timing tables for each mode
+     - the sign-off report of run 22 and its timing tables for each mode
        and corner. The earliest and latest arrivals come from the
        per-register table, whose spread at slow equals the report's skew.
    * - clock branches
      - the per-register table of sign-off at each corner, with each
        register assigned to its branch by tracing its clock net in the
-       final database for these notes
+       final database of run 22 for these notes
    * - clock pin load, slew and delay
      - the ``sg13g2_buf_8`` Liberty, the port net in sign-off's extraction
-       of run 21, and an OpenSTA session on sign-off's database of run
-       21 for these notes
+       of run 22, and an OpenSTA session on sign-off's database of run
+       22 for these notes
    * - IR drop, whole-block power
-     - the IR-drop and power checks of sign-off in run 21. The full-load
+     - the IR-drop and power checks of sign-off in run 22. The full-load
        drop is scaled from them with the power table's block figure of
-       run 21.
-   * - standard-cell power ratios, scan chains, memory test
-     - the power-ratio, scan-shift and memory-test scripts of ``make
-       checks`` in run 21, on the final netlist of that run
+       run 22.
+   * - standard-cell power ratios, scan chains, memory test, gated flops,
+       spare reach
+     - the scripts of ``make checks`` in its second run on the build of run
+       22, at commit c672634, on the final netlist and database of that run
    * - activity, SRAM estimates, clock-network breakdown, checksums
-     - ``scripts/power_groups.tcl`` and ``scripts/power_table.py`` on the
-       power-ratio script's output of run 21, run for these notes
+     - ``scripts/power_groups.tcl`` and ``scripts/power_table.py`` at commit
+       c672634 on the power-ratio script's output of run 22, run for these
+       notes
+   * - run 21 figures
+     - release 1.1 of these notes, except the power figures of the
+       corrected power scripts on run 21's final database
    * - release 1.0 figures
      - run 18, as recorded in release 1.0 of these notes
    * - hand-off views
-     - ``make views`` and ``make check-views`` on the final database of
-       run 21, and the case with a renamed LEF pin on the views of runs 18
-       and 21
+     - ``make views``, ``make check-views`` and the case with a renamed LEF
+       pin on the final database of run 22
    * - densities
-     - ``make density`` on the GDS of run 21, run for these notes
+     - ``make density`` on the GDS of run 22, run for these notes
+   * - extra DRC rules
+     - ``make drc-extra`` on the GDS of run 22

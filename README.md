@@ -13,22 +13,25 @@ and an RTL memory test drives the BIST ports of the fourteen SRAM macros.
 
 ![Routed layout of cmc, coloured by unit: lane 0 blue, lane 1 green,
 histograms orange, gains unit light orange, clock tree yellow, other logic
-grey, macros dark grey](runs/layout.png)
+grey, macros dark grey, spare groups magenta](runs/layout.png)
 
-The picture is the final database of run 21 (4,924.8 x 1,001.7 um die),
-after the repair round, made by `make picture`.
+The picture is the final database of run 22 (4,924.8 x 1,001.7 um die),
+after the repair round, made by `make picture`. Each spare group is drawn
+as its cells' bounding box grown by 6 um, so that it shows at this scale.
 
-**The design is signed off, as release 1.1 at commit fa01f06.** Run 21,
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit fa01f06
-at the pinned 8 threads, ended `SIGNOFF PASS cmc: 29 passed`, and all
-eight of the project's own scripts passed. signoff/pending is empty. The
-release run, `signoff run signoff/cmc.toml --release` on the same build
-after the record of run 21 was committed (commit c0d818b, which adds run
-records and runs/signoff.csv only), ended `SIGNOFF PASS cmc: 30 passed`. Idle
-standard-cell power is 1.84 mW at typical, against 4.64 mW in release 1.0
-and the release's target of 2.3 mW (runs/r21_release.rst). **RTL freeze is
-declared at commit 7975428**, with the one later change of release 1.1
-(see the specification, section RTL freeze).
+**The design is signed off, as release 1.2 at commit d27944f.** Run 22,
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit d27944f
+at the pinned 8 threads, ended `SIGNOFF PASS cmc: 29 passed`. In that run
+the scan shift script failed, because it counted the 49 spare scan flops,
+which stand on no chain by design. With the script corrected (commit
+9fec9c2), `make checks` on the same build passed all nine of the project's
+scripts. The release run, `signoff run signoff/cmc.toml --release` on the
+same build at commit c672634 (which adds run 22's record of figures),
+ended `SIGNOFF PASS cmc: 30 passed`. signoff/pending is empty. The block holds 784 spare cells in
+49 groups, and every functional cell lies within 228 um of a complete group
+(runs/r22_spares.rst). **RTL freeze is declared at commit 7975428**, with
+the one later change of release 1.1 (see the specification, section RTL
+freeze).
 
 ## Releases
 
@@ -36,60 +39,64 @@ declared at commit 7975428**, with the one later change of release 1.1
 |---|---|---|---|
 | 1.0 | 79cb7a7 | first signed-off block: idle standard-cell power 4.64 mW at typical | 18, runs/r18_release.rst |
 | 1.1 | fa01f06 | the free (ungated) clock branch under one buffer, balanced by groups with its delay below the enable gates and its buffers sized to their loads; one entry buffer at the `clk` pin; enables on `cmc_in`'s beat copy (60 free registers instead of 155); early port-path registers delayed in the repair round. Idle standard-cell power 4.64 to 1.84 mW | 21, runs/r21_release.rst |
+| 1.2 | d27944f | 49 spare cell groups (784 cells) for metal-only changes, inserted after detailed placement within 250 um of every cell, with a reach check in `make checks`; the metal-only ECO procedure in the specification; the scan checks follow the repair round's delay cells and count spares apart; the power scripts give the SRAM read data its activity; `make density`. Function, ports, latency and bench unchanged | 22, runs/r22_spares.rst |
 
-Release 1.0 is rebuilt from its own commit: `git checkout 79cb7a7`, then
-`make signoff` in that checkout with an empty `build/`. Nothing in the later
-commits is needed for it.
+An earlier release is rebuilt from its own commit: for example
+`git checkout fa01f06`, then `make signoff` in that checkout with an empty
+`build/`. Nothing in the later commits is needed for it.
 
 ## Targets and measured figures
 
 The table below holds each target of the specification against the latest
 measured figure and the run that made it. Runs are recorded in runs/.
-Figures marked 21 come from run 21 and from the project's own scripts on
+Figures marked 22 come from run 22 and from the project's own scripts on
 its layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | +0.112 ns (func, bist) | 21 |
-| Hold at every corner, uncertainty 50 ps | slack >= 0 | 0.060 ns (fast) | 21 |
-| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 21 (`test=workload`) |
-| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 21 |
-| Full traces checked against the model | >= 3 | 5 | 21 |
-| Starting utilization | 52% | 52.0% | 21, scripts/outline.sh |
-| Outline | 5:1, die at most 4,933,200 um2 | 4.994:1, 4,933,172 um2 | 21 |
-| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.40% (4.80 mV) at 40.64 mW | 21 |
-| Flops behind clock gates | >= 90% | 98.6% (4,957 of 5,026) | 21, scripts/gated_flops.sh |
-| Idle standard-cell power (release 1.1) | <= 2.3 mW at typical | 1.84 mW | 21, scripts/power_ratio.sh |
-| Idle standard-cell power / full load | <= 15% | 4.7% (1.84 of 39.06 mW) | 21, scripts/power_ratio.sh |
-| Quarter load / full load | <= 40% | 29.5% (11.53 mW) | 21, scripts/power_ratio.sh |
-| Quarter and full load (release 1.1) | no higher than 14.24 and 41.51 mW | 11.53 and 39.06 mW | 21, scripts/power_ratio.sh |
+| Setup at slow (1.08 V, 125 C), OCV 5%, uncertainty 250 ps | slack >= 0 | +0.143 ns | 22 |
+| Hold at every corner, uncertainty 50 ps | slack >= 0 | 0.056 ns (fast) | 22 |
+| Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 22 (`test=workload`) |
+| Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 22 |
+| Full traces checked against the model | >= 3 | 5 | 22 |
+| Starting utilization | 52% | 52.0% | 22, scripts/outline.sh |
+| Outline | 5:1, die at most 4,933,200 um2 | 4.994:1, 4,933,172 um2 | 22 |
+| Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.41% (4.87 mV) at 40.62 mW | 22 |
+| Flops behind clock gates | >= 90% | 98.6% (4,957 of 5,026; 98 spare flops left out) | 22, scripts/gated_flops.sh |
+| Idle standard-cell power (release 1.1 on) | <= 2.3 mW at typical | 1.85 mW | 22, scripts/power_ratio.sh |
+| Idle standard-cell power / full load | <= 15% | 4.7% (1.85 of 39.21 mW) | 22, scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 29.4% (11.54 mW) | 22, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access | assertions hold | hold in all nine runs | `make bench` |
-| Clock-pin slew at typical | <= 150 ps | 102.0 ps | 21 |
-| Port-path registers from the mean clock arrival | <= 0.5 ns | 0.336 ns | 21 |
-| Slew and load at every pin | Liberty's limits | no pin over | 21 |
-| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,233 after synthesis | 21 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 21 |
-| Coverage, lines / branches | 90% | 99.1% / 98.5% | 21 |
-| TopMetal2 shapes in the block | none | none | 21, scripts/tm2.py |
-| Scan chains shifted on the final netlist | eight | eight (667 x 6, 664, 360 flops) | 21, scripts/scan_shift.sh |
-| Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 21, scripts/bist_netlist.sh |
-| DRC (main rules), LVS, RTL comparison | clean, equal | clean, equal | 21 |
+| Clock-pin slew at typical | <= 150 ps | 111.6 ps | 22 |
+| Port-path registers from the mean clock arrival | <= 0.5 ns | 0.321 ns | 22 |
+| Slew and load at every pin | Liberty's limits | no pin over | 22 |
+| Spare groups within reach of every functional cell | <= 250 um | 227.7 um, 49 groups of 16 cells | 22, scripts/spare_reach.sh |
+| Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,233 after synthesis | 22 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 22 |
+| Coverage, lines / branches | 90% | 99.1% / 98.5% | 22 |
+| TopMetal2 shapes in the block | none | none | 22, scripts/tm2.py |
+| Scan chains shifted on the final netlist | eight | eight (667 x 6, 664, 360 flops) | 22, scripts/scan_shift.sh |
+| Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 22, scripts/bist_netlist.sh |
+| DRC (main rules), LVS, RTL comparison | clean, equal | clean, equal | 22 |
+| DRC, the kit's extra rules | clean | clean, 862 rules in 5,696 s | 22, `make drc-extra` |
 
-The power ratios come from the final netlist of run 21 with the repair
+The power ratios come from the final netlist of run 22 with the repair
 round's extracted parasitics at the typical corner, and the activity of the
 bench runs `test=idle`, `test=quarter` and `test=workload` dumped by
 Verilator 5.046 from a copy of the bench with one added statement
 (`ring_clk = 1'b0;` ahead of the ring clock's first delay) that works round
 a Verilator fault in SAIF tracing; the script records the windows and the
-files' checksums. `make power` adds the breakdown by clock-network group
-and the activity behind each figure; `make power-cts` gives the same
-figures and breakdown on the tree stage's database with estimated wires,
-so that a clock tree is judged before routing (run 19). Sign-off's own
-power figure (40.64 mW with the SRAMs in run 21) averages over the whole
-workload run from time 0, and the script over three steady trace slots;
-on run 18 the window explained 6.8 of the 7.1 mW between their
-standard-cell parts, and the Liberty revisions that sign-off reads the
-rest (doc/integration.rst, section Power).
+files' checksums. From release 1.2 the script gives the 832 SRAM outputs
+the activity of the dump, which the analysis had left at zero; on run 21's
+netlist that raises full load from 39.06 to 39.23 mW. `make power` adds
+the breakdown by clock-network group and the activity behind each figure;
+`make power-cts` gives the same figures and breakdown on the tree stage's
+database with estimated wires, so that a clock tree is judged before
+routing (run 19). Sign-off's own power figure (40.62 mW with the SRAMs in
+run 22) averages over the whole workload run from time 0, and the script
+over three steady trace slots; on run 18 the window explained 6.8 of the
+7.1 mW between their standard-cell parts, and the Liberty revisions that
+sign-off reads the rest (doc/integration.rst, section Power).
 
 ## What is closed and what is open
 
@@ -104,35 +111,32 @@ setup within 0.02 ns of the extracted figure (run 13, -0.17 against
 `make signoff`, which repeats until its own extraction shows no miss;
 the RTL comparison of the final netlist; setup and hold in every mode at
 every corner; port skew; clock-pin slew; the macros' pin limits; idle and
-quarter-load power; slew, load and fanout at every pin; every one of the
-project's own checks; the hand-off views and their cross-check; CI in
-about 10 minutes.
+quarter-load power; slew, load and fanout at every pin; the spare groups
+and their reach; every one of the project's own checks; the hand-off views
+and their cross-check; CI in about 11 minutes.
 
-Open: nothing stands in signoff/pending. Release 1.1 set out to make the
-repair round converge in at most two repairs. The causes of its estimate
-gap were found on run 18's data: nets that the round makes or rewires are
+Open: nothing stands in signoff/pending. The repair round converged in two
+repairs in run 22, but the causes of its estimate gap found on run 18's
+data are still in the flow: nets that the round makes or rewires are
 routed again through a full block and extract up to 1.84 times their
 estimate, edits made through the database are never estimated, and
 RSZ-0074 is the resizer building buffer trees from global routes that a
-routed block does not have (runs/r18_repair_estimate.rst). A trial fix
-closed the setup gap but missed hold and was not taken into the flow. With
-release 1.1's tree the round converged in two repairs in run 20 and in
-three in run 21, with no resizer stop; the causes remain in the flow.
-The checks of early port-path registers were added after run 20 failed
-port skew by 2 ps. The proof that release 1.1's `cmc_in` equals release
-1.0's (k-induction, run 19) was run once and is not committed. The free
-branch's message numbers FLW-0941 and FLW-0942 are also used by the
-macro placement script for other messages.
+routed block does not have (runs/r18_repair_estimate.rst). Run 22's
+round estimated setup 0.07 ns better than its next extraction. The
+metal-only ECO procedure of the specification is planned and has not been
+rehearsed on the release database. The proof that release 1.1's `cmc_in`
+equals release 1.0's (k-induction, run 19) was run once and is not
+committed.
 Lane placement regions are not implemented, because the placer diverges
 with any region beside fourteen macros (run 03); the gains unit is kept
 north of the histogram macros by a move after global placement instead.
-The kit's extra DRC rules, which sign-off leaves out above 10,000 cells,
-passed on run 18's GDS (`make drc-extra`, 4,208 s) and were not run on run
-21's. The block has no fill, and the kit's density minimums are left to
-the chip's fill (`make density` gives the figures). Eight mutants survive
-the bench (4 of 30 over all modules, 4 of 20 in control logic, above the
-specification's 85% and 70%); run 04's
-record gives why no legal stimulus shows them at the ports.
+The block has no fill, and the kit's density minimums are left to the
+chip's fill (`make density` gives the figures, integration notes section
+Density and fill). Eight mutants survive the bench (4 of 30 over all
+modules, 4 of 20 in control logic, above the specification's 85% and
+70%); run 04's record gives why no legal stimulus shows them at the ports.
+The power analysis leaves the SRAM read-data nets' own switching (about
+0.05 mW at full load) out.
 
 ## Building
 
@@ -151,7 +155,8 @@ built is committed.
 | `make eco` | the repair round on the routed database, whose results are the final layout |
 | `make signoff` | `make eco`, the whole sign-off run, the project's own checks and a run-table row (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make picture` | runs/layout.png from the final database |
-| `make checks` | the project's own checks on the final layout |
+| `make checks` | the project's nine checks on the final layout, the spare groups' reach among them (`checks-cases` runs their failing cases) |
+| `make spare-table` | doc/spare_groups.rst, the integration notes' table of spare groups, from the final layout |
 | `make views` | hand-off views: GDS, abstract LEF, netlists with and without physical cells, SPEF and Liberty per corner, SDC per mode |
 | `make check-views` | the views' pins and clocks against the netlist (`check-views-case` must fail) |
 | `make power` | standard-cell and block power at idle, quarter and full load with the activity behind each figure |
