@@ -376,9 +376,9 @@ C8 as minor.
 Review of the release 1.2 spare and ECO plan
 --------------------------------------------
 
-Release 1.2 adds spare cell groups and plans the metal-only ECO procedure,
-as the specification's section on spare cells and metal-only ECOs
-describes. That section was reviewed with the requirements alone. The
+Release 1.2 (commit d27944f, built and signed off in run 22) adds spare
+cell groups and plans the metal-only ECO procedure, as the specification's
+section on spare cells and metal-only ECOs describes. That section was reviewed with the requirements alone. The
 review worked six cases through it: a one-bit change in lane 1's tap
 update at the east end, a new ``ring_clk`` register at the west edge, a new
 gate on one SRAM's enable, a spare flop's hold at fast once connected, an
@@ -496,7 +496,7 @@ S11 as minor.
      - minor
      - The outer sites are moved in to the band's ends, as the flow does.
        The specification says so.
-     - The spare check's reach on the final layout
+     - The spare check's reach on the final layout (run 22: 227.7 um)
    * - S11
      - OpenSTA's ``check_setup`` lists the 98 spare flops' clock pins as
        unclocked registers.
@@ -504,4 +504,4 @@ S11 as minor.
      - The clock pins are tied low on purpose, and the specification says
        so. Sign-off's check of unconstrained paths reads the final netlist
        with the spares in place.
-     - Sign-off's constrained check
+     - Sign-off's constrained check (run 22)
