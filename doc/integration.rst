@@ -48,11 +48,14 @@ missing from the chains. The other eight scripts passed.
 
 Commit 9fec9c2 counts a spare scan flop whose clock is tied low apart from
 the chains. ``make checks`` was then run again on the same build at commit
-c672634, which adds the run's sign-off figures only, and all nine scripts
-passed. The release run of the sign-off command (``signoff run
-signoff/cmc.toml --release``) was then made on the same build at commit
-c672634. It ended ``SIGNOFF PASS cmc: 30 passed; not applicable: frozen,
-rebuilt, levels, faults``.
+c672634, which holds that fix and run 22's record of sign-off figures, and
+all nine scripts passed. The release run of the sign-off command
+(``signoff run signoff/cmc.toml --release``) was then made on the same
+build at commit c672634. It ended ``SIGNOFF PASS cmc: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``. Run 23 repeated the whole
+``make signoff`` from a clean clone of c672634 and passed it, with sign-off's
+figures equal to run 22's record, all nine scripts passing and the same
+final netlist.
 
 Release 1.1 is run 21 at commit fa01f06, which ended ``SIGNOFF PASS cmc: 29
 passed`` with every one of the project's own checks passing, and its

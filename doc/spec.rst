@@ -1711,4 +1711,6 @@ one of the project's nine scripts passed on the same build. Setup slack is
 load read 1.85, 11.54 and 39.21 mW at typical. The release run of the
 sign-off command on the same build, at commit c672634, which adds the
 record of run 22, ended ``SIGNOFF PASS cmc: 30 passed``, the record of
-run 22 included. Run 22's record in runs/ gives the lines of both runs.
+run 22 included. Run 23 repeated ``make signoff`` from a clean clone of
+commit c672634 and passed it with all nine scripts and the same final
+netlist. Run 22's record in runs/ gives the lines of both runs.

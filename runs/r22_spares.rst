@@ -234,12 +234,31 @@ and the case with a renamed LEF pin fails the check::
     FAIL views LEF pins against netlist ports: only in LEF: ring_reset_n; only in netlist: ring_rst_n
     views failed on its case as it must
 
+Run 23
+------
+
+Because run 22's own ``make signoff`` ended with the scan shift miss, run 23
+repeated the whole target from a clean clone of commit c672634 (run 22's
+flow with the corrected scan shift script and run 22's record of figures)
+at the same 8 threads, with ``make signoff`` and no ``--record``, so that
+sign-off compared its figures with run 22's. The base netlist and DEF of
+the two runs have the same md5 checksum, the repair round printed the same
+lines (2 repairs, 434 cells, 1,388 s), and the final netlists are equal::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS spare_reach 49 groups, 784 spare cells (784 at insertion), 47343 cells within 250 um, ...
+    c672634,sign-off,0.143,not measured,0.056,0,0,773531.338,PASS,8 threads
+
+All nine of the project's scripts passed, and the target's exit status was
+0.
+
 What failed or went unchecked
 -----------------------------
 
 Run 22's own ``make signoff`` ended with a failure, because its scan shift
-script counted the spare flops; the pass of that script rests on the second
-``make checks`` on the same build. The metal-only ECO procedure of the
+script counted the spare flops. The second ``make checks`` on its build
+passed, and run 23 passed the whole target from a clean clone. The metal-only ECO procedure of the
 specification was not rehearsed on the release database, so its steps
 (incremental routing, jumper repair, the GDS comparison) are planned and
 not run. DRC and LVS treat the macros as black boxes, and the RTL

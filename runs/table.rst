@@ -207,6 +207,15 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 773,531
+   * - 23 release 1.2 again
+     - b1075b3
+     - sign-off, PASS
+     - 0.143
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 773,531
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -223,7 +232,8 @@ sign-off command, and their TNS is the sum over the missing endpoints. Runs
 13 to 18 ran at 8 threads. Runs 19 to 21 used the RTL of commit b1075b3,
 which gives ``cmc_in``'s beat copy its enables; run 19's figures are the
 flow's own at global route, after repair, and those of runs 20 and 21 come
-from the sign-off command. All three ran at 8 threads. Run 21 is the
+from the sign-off command. Run 23 repeated run 22 from a clean clone of commit
+c672634 and gave the same final netlist. All three ran at 8 threads. Run 21 is the
 clean-checkout run of release 1.1 at commit fa01f06. Run 22, the
 clean-checkout run of release 1.2 at commit d27944f, used the same RTL with
 the spare groups added by the flow, at 8 threads, and its figures come from

@@ -27,7 +27,11 @@ which stand on no chain by design. With the script corrected (commit
 9fec9c2), `make checks` on the same build passed all nine of the project's
 scripts. The release run, `signoff run signoff/cmc.toml --release` on the
 same build at commit c672634 (which adds run 22's record of figures),
-ended `SIGNOFF PASS cmc: 30 passed`. signoff/pending is empty. The block holds 784 spare cells in
+ended `SIGNOFF PASS cmc: 30 passed`. Run 23 then repeated the whole
+`make signoff` from a clean clone of c672634 and passed it: `SIGNOFF PASS
+cmc: 30 passed` with its figures compared with run 22's record, all nine
+scripts, exit status 0, and the same final netlist. signoff/pending is
+empty. The block holds 784 spare cells in
 49 groups, and every functional cell lies within 228 um of a complete group
 (runs/r22_spares.rst). **RTL freeze is declared at commit 7975428**, with
 the one later change of release 1.1 (see the specification, section RTL
