@@ -21,9 +21,21 @@ if {$mode ni {func shift bist merged}} {
 # Clocks
 # =============================================================================
 
-#                     func     shift    bist     merged
+# Speed grade: clk in func and bist runs at 8.0 ns (125 MHz) unless
+# CLK_PERIOD gives the 120 MHz grade's 8.333 ns. The layout is built at 8.0 ns.
+set grade_period 8.0
+if {[info exists ::CLK_PERIOD]} {
+  set grade_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set grade_period $::env(CLK_PERIOD)
+}
+if {$grade_period ni {8.0 8.333}} {
+  error "cmc.sdc: no speed grade at $grade_period ns"
+}
+
+#                     func           shift    bist           merged
 set clk_periods  [dict create \
-                      func 8.333 shift 40.0 bist 8.333 merged 8.333]
+                      func $grade_period shift 40.0 bist $grade_period merged $grade_period]
 set clk_period      [dict get $clk_periods $mode]
 set ring_period     40.0
 set setup_margin    0.25

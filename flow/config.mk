@@ -47,7 +47,7 @@ export DONT_USE_CELLS
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS     = 1
 
 # =============================================================================
