@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(CMC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] dead_cells.tcl]
 
 proc report_state {when} {
   utl::info FLW 960 "$when: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]], hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]"
@@ -742,6 +743,16 @@ for {set round 1} {1} {incr round} {
   set ::new_cells {}
   set climbed [climb_late_gates]
   incr climbed [delay_early_registers]
+
+  # A leaf move can leave the chain above the old leaf without a load
+  lassign [remove_dead_clock_cells] dead touched
+  foreach name [dict keys $::climbed_nets] {
+    if {[$block findNet $name] eq "NULL"} { dict unset ::climbed_nets $name }
+  }
+  foreach name $touched { dict set ::climbed_nets $name 1 }
+  if {$dead > 0} {
+    utl::info FLW 989 "round $round: $dead clock cells without loads removed"
+  }
   if {$climbed == 0 && [llength $found] == 1 && [string match "late port*" [lindex $found 0]]} {
     utl::warn FLW 975 "round $round: the late port registers are out of reach of a gate climb or a leaf move"
     break

@@ -357,6 +357,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 951 "macro clock pins moved up $moved buffers"
 
 # =============================================================================
+# Clock cells without loads
+# =============================================================================
+
+# A macro's clock pins can sit on two nets of the tree, and the climb above
+# follows the first pin's net only, so the other net's delay chain was left
+# driving nothing: two chains of 11 sg13g2_buf_4 in the histograms' clock
+# in release 1.2.
+source [file join [file dirname [info script]] dead_cells.tcl]
+utl::info FLW 952 "clock cells without loads removed: [lindex [remove_dead_clock_cells] 0]"
+
+# =============================================================================
 # Repair
 # =============================================================================
 

@@ -67,3 +67,49 @@ if {$members == 0} {
   utl::error FLW 904 "no cell of u_norm found"
 }
 utl::info FLW 905 "u_norm: $moved of $members cells moved above the histogram macros"
+
+# =============================================================================
+# Read capture registers at their macro pins
+# =============================================================================
+
+# A macro's clock-to-output takes up to 6.9 ns of the 8.0 ns period at slow
+# with the derate, so each read-data pin drives its capture register over a
+# short wire. The global placer pulls those registers towards the lane logic
+# that they feed, up to 280 um from the pin (run 24). Each one moves next to
+# its pin, just outside the halo on the pin's side, and is legalized with the
+# rest. A pin whose only load is not a register is left alone.
+set pin_gap [expr {round(0.5 * $dbu)}]
+set captured 0
+set skipped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend loads [$load getInst] }
+    }
+    set register [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+      incr skipped
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set master [$register getMaster]
+    set x [expr {$pin_x - [$master getWidth] / 2}]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {[$box yMin] - $halo - $pin_gap - [$master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo + $pin_gap}]
+    }
+    $register setLocation $x $y
+    incr captured
+  }
+}
+if {$captured == 0} {
+  utl::error FLW 906 "no read capture register found at a macro pin"
+}
+utl::info FLW 907 "read capture registers moved to their macro pins: $captured, pins left alone: $skipped"
