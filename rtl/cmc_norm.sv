@@ -17,6 +17,7 @@ module cmc_norm (
 );
 
   localparam int STEPS = 30;
+  localparam int SPLIT = 18;
 
   logic [STEPS-1:0] step;
   logic             searching;
@@ -55,6 +56,12 @@ module cmc_norm (
   logic [34:0] trial_med;
   logic [35:0] difference_ref;
   logic [35:0] difference_med;
+  logic [SPLIT:0]    low_ref;
+  logic [SPLIT:0]    low_med;
+  logic [35-SPLIT:0] high_ref;
+  logic [35-SPLIT:0] high_med;
+  logic [35-SPLIT:0] high_borrowed_ref;
+  logic [35-SPLIT:0] high_borrowed_med;
   logic        borrow_ref;
   logic        borrow_med;
 
@@ -182,13 +189,24 @@ module cmc_norm (
   // bits leave, so each low half ends as the quotient. Each step makes one
   // subtraction and lets its borrow choose between the difference and the
   // old remainder, to keep a separate comparator off the critical path.
-  assign divisor        = {power, 2'b00};
-  assign trial_ref      = {remainder_ref, scaled_ref[15]};
-  assign trial_med      = {remainder_med, scaled_med[15]};
-  assign difference_ref = {1'b0, trial_ref} - 36'(divisor);
-  assign difference_med = {1'b0, trial_med} - 36'(divisor);
-  assign borrow_ref     = difference_ref[35];
-  assign borrow_med     = difference_med[35];
+  assign divisor   = {power, 2'b00};
+  assign trial_ref = {remainder_ref, scaled_ref[15]};
+  assign trial_med = {remainder_med, scaled_med[15]};
+
+  // Carry-select subtraction
+  // The step is a one-cycle loop, and a borrow rippling through all 36 bits
+  // missed 8.0 ns at slow. The high part is formed for both borrows out of
+  // the low part (a - b and a + ~b = a - b - 1), which then selects one.
+  assign low_ref           = {1'b0, trial_ref[SPLIT-1:0]} - {1'b0, divisor[SPLIT-1:0]};
+  assign low_med           = {1'b0, trial_med[SPLIT-1:0]} - {1'b0, divisor[SPLIT-1:0]};
+  assign high_ref          = {1'b0, trial_ref[34:SPLIT]} - (36 - SPLIT)'(divisor[33:SPLIT]);
+  assign high_med          = {1'b0, trial_med[34:SPLIT]} - (36 - SPLIT)'(divisor[33:SPLIT]);
+  assign high_borrowed_ref = {1'b0, trial_ref[34:SPLIT]} + ~(36 - SPLIT)'(divisor[33:SPLIT]);
+  assign high_borrowed_med = {1'b0, trial_med[34:SPLIT]} + ~(36 - SPLIT)'(divisor[33:SPLIT]);
+  assign difference_ref    = {low_ref[SPLIT] ? high_borrowed_ref : high_ref, low_ref[SPLIT-1:0]};
+  assign difference_med    = {low_med[SPLIT] ? high_borrowed_med : high_med, low_med[SPLIT-1:0]};
+  assign borrow_ref        = difference_ref[35];
+  assign borrow_med        = difference_med[35];
 
   always_ff @(posedge clk) begin
     if (step[5]) begin
