@@ -760,7 +760,7 @@ for {set round 1} {1} {incr round} {
 
   # The resizer stops (EST-0104) on edits made through the database after
   # the estimate, so the estimate and the extraction are read again
-  if {$climbed > 0} {
+  if {$climbed > 0 || $dead > 0} {
     estimate_parasitics -placement
     read_extraction $spef
   }

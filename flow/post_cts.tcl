@@ -290,7 +290,7 @@ utl::info FLW 946 [format "free branch: %d registers at %s, mean %.3f ns; %d del
 # Macro clock arrival
 # =============================================================================
 
-# A macro's clock-to-output takes 6.5 ns of the 8.33 ns period at the slow
+# A macro's clock-to-output takes 6.5 ns of the 8.0 ns period at the slow
 # corner, and its read data goes straight into a capture register of its
 # unit. The tree builder clocks the macros later than those registers, so
 # each macro's clock pins climb its branch, one buffer at a time, until they
@@ -366,6 +366,7 @@ utl::info FLW 951 "macro clock pins moved up $moved buffers"
 # in release 1.2.
 source [file join [file dirname [info script]] dead_cells.tcl]
 utl::info FLW 952 "clock cells without loads removed: [lindex [remove_dead_clock_cells] 0]"
+estimate_parasitics -placement
 
 # =============================================================================
 # Repair
