@@ -56,12 +56,14 @@ module cmc_norm (
   logic [34:0] trial_med;
   logic [35:0] difference_ref;
   logic [35:0] difference_med;
-  logic [SPLIT:0]    low_ref;
-  logic [SPLIT:0]    low_med;
-  logic [35-SPLIT:0] high_ref;
-  logic [35-SPLIT:0] high_med;
-  logic [35-SPLIT:0] high_borrowed_ref;
-  logic [35-SPLIT:0] high_borrowed_med;
+  logic [SPLIT-1:0]  low_ref;
+  logic [SPLIT-1:0]  low_med;
+  logic              low_borrow_ref;
+  logic              low_borrow_med;
+  logic [34-SPLIT:0] high_ref[2];
+  logic [34-SPLIT:0] high_med[2];
+  logic [1:0]        high_borrow_ref;
+  logic [1:0]        high_borrow_med;
   logic        borrow_ref;
   logic        borrow_med;
 
@@ -196,17 +198,47 @@ module cmc_norm (
   // Carry-select subtraction
   // The step is a one-cycle loop, and a borrow rippling through all 36 bits
   // missed 8.0 ns at slow. The high part is formed for both borrows out of
-  // the low part (a - b and a + ~b = a - b - 1), which then selects one.
-  assign low_ref           = {1'b0, trial_ref[SPLIT-1:0]} - {1'b0, divisor[SPLIT-1:0]};
-  assign low_med           = {1'b0, trial_med[SPLIT-1:0]} - {1'b0, divisor[SPLIT-1:0]};
-  assign high_ref          = {1'b0, trial_ref[34:SPLIT]} - (36 - SPLIT)'(divisor[33:SPLIT]);
-  assign high_med          = {1'b0, trial_med[34:SPLIT]} - (36 - SPLIT)'(divisor[33:SPLIT]);
-  assign high_borrowed_ref = {1'b0, trial_ref[34:SPLIT]} + ~(36 - SPLIT)'(divisor[33:SPLIT]);
-  assign high_borrowed_med = {1'b0, trial_med[34:SPLIT]} + ~(36 - SPLIT)'(divisor[33:SPLIT]);
-  assign difference_ref    = {low_ref[SPLIT] ? high_borrowed_ref : high_ref, low_ref[SPLIT-1:0]};
-  assign difference_med    = {low_med[SPLIT] ? high_borrowed_med : high_med, low_med[SPLIT-1:0]};
-  assign borrow_ref        = difference_ref[35];
-  assign borrow_med        = difference_med[35];
+  // the low part, which then selects one. Each part is a module of its own,
+  // kept apart in synthesis, because logic optimization folds a flat
+  // carry-select pair back into one ripple.
+  cmc_subtract #(.WIDTH(SPLIT)) u_low_ref (
+    .minuend    (trial_ref[SPLIT-1:0]),
+    .subtrahend (divisor[SPLIT-1:0]),
+    .borrow_in  (1'b0),
+    .difference (low_ref),
+    .borrow_out (low_borrow_ref)
+  );
+
+  cmc_subtract #(.WIDTH(SPLIT)) u_low_med (
+    .minuend    (trial_med[SPLIT-1:0]),
+    .subtrahend (divisor[SPLIT-1:0]),
+    .borrow_in  (1'b0),
+    .difference (low_med),
+    .borrow_out (low_borrow_med)
+  );
+
+  for (genvar borrow = 0; borrow < 2; borrow++) begin : g_high
+    cmc_subtract #(.WIDTH(35 - SPLIT)) u_ref (
+      .minuend    (trial_ref[34:SPLIT]),
+      .subtrahend ((35 - SPLIT)'(divisor[33:SPLIT])),
+      .borrow_in  (borrow[0]),
+      .difference (high_ref[borrow]),
+      .borrow_out (high_borrow_ref[borrow])
+    );
+
+    cmc_subtract #(.WIDTH(35 - SPLIT)) u_med (
+      .minuend    (trial_med[34:SPLIT]),
+      .subtrahend ((35 - SPLIT)'(divisor[33:SPLIT])),
+      .borrow_in  (borrow[0]),
+      .difference (high_med[borrow]),
+      .borrow_out (high_borrow_med[borrow])
+    );
+  end
+
+  assign difference_ref = {high_borrow_ref[low_borrow_ref], high_ref[low_borrow_ref], low_ref};
+  assign difference_med = {high_borrow_med[low_borrow_med], high_med[low_borrow_med], low_med};
+  assign borrow_ref     = difference_ref[35];
+  assign borrow_med     = difference_med[35];
 
   always_ff @(posedge clk) begin
     if (step[5]) begin

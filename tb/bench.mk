@@ -11,7 +11,7 @@ SRAM_VIEWS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 BENCH_RTL      := rtl/cmc_pkg.sv rtl/cmc_sync.sv rtl/cmc_reset_sync.sv rtl/cmc_clock_gate.sv \
                   rtl/cmc_sram_1p.sv rtl/cmc_sram_2p.sv rtl/cmc_in.sv rtl/cmc_hist.sv \
-                  rtl/cmc_median.sv rtl/cmc_norm.sv rtl/cmc_trace_buf.sv rtl/cmc_tap_bank.sv \
+                  rtl/cmc_median.sv rtl/cmc_subtract.sv rtl/cmc_norm.sv rtl/cmc_trace_buf.sv rtl/cmc_tap_bank.sv \
                   rtl/cmc_lane.sv rtl/cmc_out.sv rtl/cmc_ctrl.sv rtl/cmc_ring.sv rtl/cmc_regs.sv \
                   rtl/cmc_cdc.sv rtl/cmc_bist_collar.sv rtl/cmc_bist.sv rtl/cmc.sv
 BENCH_MACROS   := $(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -25,6 +25,10 @@ BENCH_RUNS     := "+test=workload" "+test=idle" "+test=quarter" "+test=gap_sweep
                   "+test=ring_traffic +seed=2" "+test=resets +seed=3" "+test=taps +seed=4" \
                   "+test=bist +seed=5" "+test=errors +seed=6" "+test=hold +seed=9" \
                   "+test=hold_window +seed=11" "+test=workload +hold=1"
+# The 125 MHz grade: a clk period a few ps off 8.0 ns lets the ring clock's
+# edges wander over the clk cycle, as they do at 8.333 ns
+GRADE_RUNS     := "+test=workload +period_ns=7.993" "+test=gap_sweep +seed=14 +period_ns=7.993" \
+                  "+test=ring_traffic +seed=12 +period_ns=7.993" "+test=resets +seed=13 +period_ns=7.993"
 ONE_LANE_RUNS  := "+test=one_lane +seed=7" "+test=taps +seed=8" "+test=hold +seed=10"
 
 VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
@@ -61,7 +65,7 @@ bench-build: $(BENCH_DIR)/two/Vcmc_tb
 
 bench: $(BENCH_DIR)/two/Vcmc_tb
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(GRADE_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ' =' ',='); \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/two/Vcmc_tb $$run +period_ns=8.333 > $(BENCH_DIR)/$$name.log 2>&1; \
