@@ -7,7 +7,6 @@ NUM_CORES   = 8
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD  := $(PROJECT_DIR)/build/flow
 RESULTS     := $(FLOW_BUILD)/results/ihp-sg13g2/cmc/base
-BASE_DIR    := $(PROJECT_DIR)/build/base
 ORFS         = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
                WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
@@ -123,8 +122,8 @@ eco: $(ECO_FINAL_GDS)
 
 # The layout picture of the final database, committed as runs/layout.png
 .PHONY: picture
-picture: $(REV_FINAL_GDS)
-	ODB=$(REV_FINAL_ODB) BOXES=$(PROJECT_DIR)/build/layout_boxes.csv $(OPENROAD) scripts/layout_dump.tcl
+picture: $(ECO_FINAL_GDS)
+	ODB=$(ECO_FINAL_ODB) BOXES=$(PROJECT_DIR)/build/layout_boxes.csv $(OPENROAD) scripts/layout_dump.tcl
 	klayout -zz -rd boxes=$(PROJECT_DIR)/build/layout_boxes.csv -rd png=runs/layout.png -r scripts/layout_png.py
 
 # =============================================================================
@@ -135,7 +134,7 @@ VIEWS        = $(PROJECT_DIR)/build/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift bist
 PDK_ROOT    ?= /opt/pdk
-VIEW_RUN     = VIEW_ODB=$(REV_FINAL_ODB) VIEW_DIR=$(VIEWS) VIEW_SDC=$(PROJECT_DIR)/constraints/cmc.sdc \
+VIEW_RUN     = VIEW_ODB=$(ECO_FINAL_ODB) VIEW_DIR=$(VIEWS) VIEW_SDC=$(PROJECT_DIR)/constraints/cmc.sdc \
                DESIGN_NAME=cmc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
                SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
                RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -149,19 +148,19 @@ view_session = mkdir -p $(VIEWS)/logs && $(VIEW_RUN) $(1) openroad -exit -no_ini
 
 views: views-gds views-lef views-lib views-netlist views-spef views-sdc
 
-views-gds: $(REV_FINAL_GDS)
+views-gds: $(ECO_FINAL_GDS)
 	mkdir -p $(VIEWS)
-	cp $(REV_FINAL_GDS) $(VIEWS)/cmc.gds
+	cp $(ECO_FINAL_GDS) $(VIEWS)/cmc.gds
 
-views-lef: $(REV_FINAL_GDS)
+views-lef: $(ECO_FINAL_GDS)
 	$(call view_session,VIEW=lef,lef)
 
 # Netlists without and with the physical cells
-views-netlist: $(REV_FINAL_GDS)
+views-netlist: $(ECO_FINAL_GDS)
 	$(call view_session,VIEW=netlist,netlist)
 
 # One extraction, written for every corner
-views-spef: $(REV_FINAL_GDS)
+views-spef: $(ECO_FINAL_GDS)
 	$(call view_session,VIEW=spef,spef)
 
 # One session for each corner
@@ -170,10 +169,15 @@ views-lib: views-spef
 	  $(call view_session,VIEW=lib VIEW_CORNER=$$corner,lib_$$corner); \
 	done
 
-# One session for each mode, with every corner's parasitics
+# One session for each mode of each speed grade, with every corner's
+# parasitics: cmc_MODE.sdc at 8.333 ns and cmc_125mhz_MODE.sdc at 8.0 ns
+VIEW_GRADES = cmc:8.333 cmc_125mhz:8.0
 views-sdc: views-spef
-	for mode in $(VIEW_MODES); do \
-	  $(call view_session,VIEW=sdc VIEW_MODE=$$mode,sdc_$$mode); \
+	for grade in $(VIEW_GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  for mode in $(VIEW_MODES); do \
+	    $(call view_session,VIEW=sdc VIEW_MODE=$$mode VIEW_GRADE=$$name VIEW_PERIOD=$$period,sdc_$${name}_$$mode); \
+	  done; \
 	done
 
 # Pins and clocks of every view against the netlist
@@ -221,6 +225,7 @@ check-floorplan-cases:
 
 early:
 	signoff run signoff/cmc.toml --early $(PLACED)
+	signoff run signoff/cmc_125mhz.toml --early $(PLACED)
 
 ci-flow:
 	$(ORFS) synth
@@ -232,22 +237,29 @@ ci-flow:
 	$(MAKE) early
 
 # Every result from a clean checkout: the flow to GDS, the repair round on
-# the routed database, the whole sign-off run, the project's own checks and
-# a row of the run table. Each part runs even when an earlier one fails; the
-# exit status counts them all. SIGNOFF_ARGS=--record renews runs/signoff.csv
-# after a change that moves the recorded figures.
+# the routed database, the sign-off runs of both speed grades on that one
+# layout, the project's own checks and a row of the run table for each
+# grade. Each part runs even when an earlier one fails; the exit status
+# counts them all. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# change that moves the recorded figures.
 SIGNOFF_ARGS ?=
-signoff: revision
-	signoff run signoff/cmc.toml $(SIGNOFF_ARGS); echo $$? > build/signoff_status
+GRADES       = cmc cmc_125mhz
+signoff: eco
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_ARGS); echo $$? > build/signoff_status_$$grade; \
+	done
 	$(MAKE) --no-print-directory checks; echo $$? > build/checks_status
-	python3 scripts/run_row.py build/signoff/cmc/report.json \
-	  $(BASE_DIR)/build/flow/logs/ihp-sg13g2/cmc/base/5_1_grt.log $$(git rev-parse --short HEAD) $(NUM_CORES) \
-	  | tee build/run_row.csv
-	test "$$(cat build/signoff_status)" = 0 && test "$$(cat build/checks_status)" = 0
+	for grade in $(GRADES); do \
+	  python3 scripts/run_row.py build/signoff/$$grade/report.json \
+	    $(FLOW_BUILD)/logs/ihp-sg13g2/cmc/base/5_1_grt.log $$(git rev-parse --short HEAD) $(NUM_CORES) \
+	    | tee build/run_row_$$grade.csv; \
+	done
+	for grade in $(GRADES); do test "$$(cat build/signoff_status_$$grade)" = 0 || exit 1; done
+	test "$$(cat build/checks_status)" = 0
 
 # The kit's extra DRC rules on the final GDS, which a run above 10,000 cells
 # leaves out. It runs on one core for hours.
-drc-extra: $(REV_FINAL_GDS)
+drc-extra: $(ECO_FINAL_GDS)
 	signoff run signoff/cmc_extra_drc.toml --only drc --out build/signoff_extra_drc
 
 # The kit's density rules on the final GDS. The block carries no fill, so
@@ -256,21 +268,22 @@ drc-extra: $(REV_FINAL_GDS)
 # report, or when the measured figures and the deck's markers disagree.
 DENSITY      = $(PROJECT_DIR)/build/density
 DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
-density: $(REV_FINAL_GDS)
+density: $(ECO_FINAL_GDS)
 	rm -rf $(DENSITY) && mkdir -p $(DENSITY)
-	klayout -b -r $(DENSITY_DECK) -rd input=$(REV_FINAL_GDS) -rd topcell=cmc -rd threads=4 \
+	klayout -b -r $(DENSITY_DECK) -rd input=$(ECO_FINAL_GDS) -rd topcell=cmc -rd threads=4 \
 	  -rd report=$(DENSITY)/density.lyrdb -rd log=$(DENSITY)/density.log \
 	  > $(DENSITY)/klayout.log 2>&1 || { tail -20 $(DENSITY)/klayout.log; exit 1; }
 	test -s $(DENSITY)/density.lyrdb
 	grep -q "Density DRC Run Report" $(DENSITY)/density.lyrdb
 	grep -q "density table completed" $(DENSITY)/density.log
-	$(PYTHON_EXE) scripts/density.py $(REV_FINAL_GDS) $(DENSITY)/density.lyrdb $(DENSITY_DECK) \
+	$(PYTHON_EXE) scripts/density.py $(ECO_FINAL_GDS) $(DENSITY)/density.lyrdb $(DENSITY_DECK) \
 	  > $(DENSITY)/density.txt || { cat $(DENSITY)/density.txt; exit 1; }
 	cat $(DENSITY)/density.txt
 
 # Sign-off checks that need only the sources
 test:
 	signoff run signoff/cmc.toml --only lock,design,bench,mutants,coverage --out build/signoff_test
+	signoff run signoff/cmc_125mhz.toml --only lock,design,bench --out build/signoff_test_125mhz
 
 # The sign-off checks and the bench with its bound gating assertions run
 # beside the flow through global placement. The last line counts the steps
@@ -291,11 +304,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.3: the base and its metal-only revision, which is the final layout
--include eco/eco.mk
-
-# Block power with the SRAMs at full load with every trace held, beside
-# sign-off's own figure with HOLD clear
+# Block power at full load with every trace held, beside sign-off's own
+# figure with HOLD clear
 .PHONY: hold-power
-hold-power: revision
+hold-power: eco
 	signoff run signoff/cmc_hold_power.toml --only power --out build/signoff_hold_power

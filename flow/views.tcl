@@ -5,7 +5,8 @@
 # VIEW names the view (lef, netlist, spef, lib or sdc). A timing model is
 # written for one corner per session (VIEW_CORNER), because with several
 # corners loaded it would mix their delays. An SDC is written for one mode
-# per session (VIEW_MODE).
+# per session (VIEW_MODE), at the clk period of one speed grade (VIEW_PERIOD,
+# with the grade's name VIEW_GRADE).
 set view     $::env(VIEW)
 set out      $::env(VIEW_DIR)
 set design   $::env(DESIGN_NAME)
@@ -155,8 +156,9 @@ if {$view eq "sdc"} {
 
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE $::env(VIEW_MODE)
+  set ::CLK_PERIOD $::env(VIEW_PERIOD)
   source $::env(VIEW_SDC)
-  write_sdc -no_timestamp $out/${design}_$::SIGNOFF_MODE.sdc
+  write_sdc -no_timestamp $out/$::env(VIEW_GRADE)_$::SIGNOFF_MODE.sdc
   exit
 }
 

@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 CHECKS_DIR     := build/checks
-CHECKS_RESULTS ?= $(BASE_DIR)/build/flow/results/ihp-sg13g2/cmc/base
-CHECKS_FINAL   ?= build/flow/results/ihp-sg13g2/cmc/rev
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/cmc/base
+CHECKS_FINAL   ?= build/flow/results/ihp-sg13g2/cmc/eco
 CHECKS_ODB     ?= $(CHECKS_FINAL)/6_final.odb
 CHECKS_NETLIST ?= $(CHECKS_FINAL)/6_final.v
 CHECKS_SPEF    ?= $(CHECKS_FINAL)/6_final.spef
@@ -28,12 +28,13 @@ checks:
 	scripts/x_check.sh                                               || status=1; \
 	scripts/bist_netlist.sh $(CHECKS_NETLIST)                         || status=1; \
 	scripts/power_ratio.sh  $(CHECKS_ODB) $(CHECKS_NETLIST) $(CHECKS_SPEF) || status=1; \
+	POWER_PERIOD_NS=8.0 scripts/power_ratio.sh $(CHECKS_ODB) $(CHECKS_NETLIST) $(CHECKS_SPEF) \
+	  $(CHECKS_DIR)/power_125mhz                                      || status=1; \
 	scripts/gated_flops.sh  $(CHECKS_NETLIST)                         || status=1; \
 	scripts/outline.sh      $(CHECKS_ODB)                             || status=1; \
 	$(PYTHON_EXE) scripts/tm2.py $(CHECKS_GDS)                        || status=1; \
 	scripts/clock_slew.sh   constraints/cmc.sdc $(CHECKS_ODB) $(CHECKS_SPEF) || status=1; \
 	scripts/spare_reach.sh  $(CHECKS_ODB)                             || status=1; \
-	$(GDS_COMPARE) $(BASE_GDS) $(REV_GDS) $(ECO_NETS) $(BASE_DEF) $(REV_DEF) $(CHECKS_DIR)/gds_compare || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -137,49 +138,12 @@ check-case-spare_reach:
 	  > $(CHECKS_DIR)/case_spare_reach.odb.log 2>&1
 	$(call expect_failure,scripts/spare_reach.sh $(CHECKS_DIR)/case_spare_reach.odb $(CHECKS_DIR)/case_spare_reach,spare_reach,cells beyond 250 um)
 
-checks-cases: $(addprefix check-case-,$(CHECK_NAMES)) check-case-power_read_data \
-              check-case-gds_compare check-case-gds_compare_route
+checks-cases: $(addprefix check-case-,$(CHECK_NAMES)) check-case-power_read_data
 
 # The integration notes' table of spare groups, from the final layout
 .PHONY: spare-table
 spare-table:
 	CHECK_ODB=$(CHECKS_ODB) SPARE_TABLE=doc/spare_groups.rst $(CHECKS_ROAD) scripts/spare_reach.tcl
-
-# =============================================================================
-# Metal-only revision against its base
-# =============================================================================
-
-# The revision's ECO script lists the nets that it touched, one a line
-COMPARE_BASE ?= build/base/build/flow/results/ihp-sg13g2/cmc/eco
-COMPARE_REV  ?= build/flow/results/ihp-sg13g2/cmc/rev
-BASE_GDS     ?= $(COMPARE_BASE)/6_final.gds
-BASE_DEF     ?= $(COMPARE_BASE)/6_final.def
-REV_GDS      ?= $(COMPARE_REV)/6_final.gds
-REV_DEF      ?= $(COMPARE_REV)/6_final.def
-ECO_NETS     ?= $(COMPARE_REV)/eco_nets.txt
-GDS_COMPARE   = $(PYTHON_EXE) scripts/gds_compare.py
-
-.PHONY: gds-compare check-case-gds_compare check-case-gds_compare_route
-
-gds-compare:
-	$(GDS_COMPARE) $(BASE_GDS) $(REV_GDS) $(ECO_NETS) $(BASE_DEF) $(REV_DEF) $(CHECKS_DIR)/gds_compare
-
-# One GatPoly shape of the revision moved by 1 um
-check-case-gds_compare:
-	mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) tests/cases/gds_compare_base_shape_moved.py $(REV_GDS) $(CHECKS_DIR)/case_gds_compare.gds
-	$(call expect_failure,$(GDS_COMPARE) $(BASE_GDS) $(CHECKS_DIR)/case_gds_compare.gds $(ECO_NETS) $(BASE_DEF) $(REV_DEF) \
-	  $(CHECKS_DIR)/case_gds_compare,gds_compare,GatPoly)
-
-# One Metal3 wire of a net that the list leaves out, moved by 1 um in both
-# the GDS and the DEF of the revision
-check-case-gds_compare_route: private CHECKS_DIR := $(CHECKS_DIR)/case_gds_compare_route
-check-case-gds_compare_route:
-	mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) tests/cases/gds_compare_route_moved.py $(REV_GDS) $(REV_DEF) $(ECO_NETS) \
-	  $(CHECKS_DIR)/case.gds $(CHECKS_DIR)/case.def
-	$(call expect_failure,$(GDS_COMPARE) $(BASE_GDS) $(CHECKS_DIR)/case.gds $(ECO_NETS) $(BASE_DEF) $(CHECKS_DIR)/case.def \
-	  $(CHECKS_DIR)/work,gds_compare,Metal3 30/0 differs off the touched nets)
 
 # =============================================================================
 # Unannotated drivers

@@ -2,11 +2,13 @@
 # power.mk  Hand-off power figures and their activity
 # -----------------------------------------------------------------------------
 
-POWER_FINAL   ?= build/flow/results/ihp-sg13g2/cmc/rev
+POWER_FINAL   ?= build/flow/results/ihp-sg13g2/cmc/eco
 POWER_ODB     ?= $(POWER_FINAL)/6_final.odb
 POWER_NETLIST ?= $(POWER_FINAL)/6_final.v
 POWER_SPEF    ?= $(POWER_FINAL)/6_final.spef
 POWER_DIR     ?= build/power
+POWER_PERIOD_NS ?= 8.333
+export POWER_PERIOD_NS
 POWER_KIT     := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 POWER_LIBS    := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -22,7 +24,7 @@ POWER_CHAIN_MASTER ?=
 define power_groups
 	mkdir -p $(1)/groups
 	CHECK_ODB=$(POWER_ODB) CHECK_PARASITICS=$(POWER_SPEF) CHECK_ACTIVITY=$(1) \
-	CHECK_OUTPUT=$(1)/groups CHECK_SDC=constraints/cmc.sdc CHECK_RUNS="idle quarter workload" \
+	CHECK_OUTPUT=$(1)/groups CHECK_SDC=constraints/cmc.sdc CLK_PERIOD=$(POWER_PERIOD_NS) CHECK_RUNS="idle quarter workload" \
 	CHECK_LIBS="$(POWER_LIBS)" CHECK_CHAIN_MASTER="$(POWER_CHAIN_MASTER)" \
 	  timeout 1800 openroad -exit -no_init -threads 4 scripts/power_groups.tcl > $(1)/groups/power_groups.log 2>&1 \
 	  || { tail -20 $(1)/groups/power_groups.log; exit 1; }
@@ -33,6 +35,7 @@ endef
 # Figures at idle, quarter and full load
 # =============================================================================
 
+# The clk period is the 120 MHz grade's unless POWER_PERIOD_NS=8.0 is given.
 # The ratio script's verdict is kept rather than stopping the target, so that
 # a missed ratio still gives its figures. The table step fails on any other
 # failure of that script.

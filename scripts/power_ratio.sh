@@ -10,6 +10,8 @@ odb=${1:-$results/6_final.odb}
 netlist=${2:-$results/6_final.v}
 parasitics=${3:-$results/6_final.spef}
 work=${4:-build/checks/power}
+# clk period of the speed grade, 8.333 or 8.0 ns
+period=${POWER_PERIOD_NS:-8.333}
 scripts=$(dirname "$0")
 idle_limit=15
 quarter_limit=40
@@ -20,6 +22,10 @@ fail() { echo "FAIL power_ratio $*"; exit 1; }
 for tool in yosys verilator openroad python3 md5sum bc; do
   command -v $tool > /dev/null || fail "no $tool"
 done
+case $period in
+  8.333|8.0) ;;
+  *) fail "no speed grade at $period ns" ;;
+esac
 for file in "$odb" "$netlist"; do
   [ -f "$file" ] || fail "no file $file"
 done
@@ -57,7 +63,7 @@ printf '%-16s %-16s %-26s %s\n' run "clk cycles" "window (ns)" "netlist and simu
 for run in idle quarter workload; do
   for edge in start end; do
     log=$work/$run.$edge.log
-    timeout 900 "$work/obj/Vpower_activity_tb" +test=$run +period_ns=8.333 +saif="$work/$run.$edge.saif" +edge=$edge \
+    timeout 900 "$work/obj/Vpower_activity_tb" +test=$run +period_ns=$period +saif="$work/$run.$edge.saif" +edge=$edge \
       > "$log" 2>&1 || fail "$run run to the window $edge did not finish ($log)"
     grep -q "^WINDOW $run $edge cycle [0-9]* at [0-9.]* ns$" "$log" || fail "$run run did not reach the window $edge ($log)"
   done
@@ -70,7 +76,7 @@ done
 
 # Power of each run
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
-CHECK_ODB=$odb CHECK_PARASITICS=$parasitics CHECK_ACTIVITY=$work CHECK_SDC=constraints/cmc.sdc \
+CLK_PERIOD=$period CHECK_ODB=$odb CHECK_PARASITICS=$parasitics CHECK_ACTIVITY=$work CHECK_SDC=constraints/cmc.sdc \
 CHECK_LIBS="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib" \
@@ -111,7 +117,7 @@ done
 [ "$(echo "$workload_mw > 0" | bc)" -eq 1 ] || fail "no full-load power ($workload_mw mW)"
 idle_pct=$(echo "scale=1; 100 * $idle_mw / $workload_mw" | bc)
 quarter_pct=$(echo "scale=1; 100 * $quarter_mw / $workload_mw" | bc)
-figure="standard cells idle $idle_mw mW ($idle_pct%), quarter $quarter_mw mW ($quarter_pct%), full $workload_mw mW; limits $idle_limit% and $quarter_limit%; pins annotated $idle_annotated/$quarter_annotated/$workload_annotated%, read-data loads $workload_read; parasitics $parasitics; activity $provenance"
+figure="clk $period ns, standard cells idle $idle_mw mW ($idle_pct%), quarter $quarter_mw mW ($quarter_pct%), full $workload_mw mW; limits $idle_limit% and $quarter_limit%; pins annotated $idle_annotated/$quarter_annotated/$workload_annotated%, read-data loads $workload_read; parasitics $parasitics; activity $provenance"
 for share in $idle_annotated $quarter_annotated $workload_annotated; do
   [ "$(echo "$share < $annotated_limit" | bc)" -eq 0 ] || fail "activity of $share% of pins only, $annotated_limit% needed; $figure"
 done

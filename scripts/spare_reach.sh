@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 set -u
 
-results=build/flow/results/ihp-sg13g2/cmc/rev
+results=build/flow/results/ihp-sg13g2/cmc/eco
 odb=${1:-$results/6_final.odb}
 work=${2:-build/checks/spare_reach}
 

@@ -163,9 +163,10 @@ if {$property eq "NULL"} {
 # =============================================================================
 
 # Every functional standard cell, measured from its center to the center of
-# the nearest complete group, and of the nearest group of any use. Only the
-# second may exceed the reach: a change uses spares and so leaves cells
-# beyond reach of a complete group, which are listed.
+# the nearest complete group, and of the nearest group of any use. On a
+# layout with no group in use neither may exceed the reach. A metal-only
+# change uses spares and so leaves cells beyond reach of a complete group,
+# which are then listed, and only the second distance must stay in reach.
 proc nearest_of {places x y} {
   set best 1e12
   dict for {group place} $places {
@@ -201,6 +202,9 @@ foreach inst [$block getInsts] {
 }
 if {$beyond > 0} {
   fault [format "%d cells beyond %.0f um of every group" $beyond $reach]
+}
+if {[dict size $used] == 0 && [llength $beyond_complete] > 0} {
+  fault [format "%d cells beyond %.0f um of a complete group, with no group in use" [llength $beyond_complete] $reach]
 }
 foreach text $beyond_complete {
   puts "  beyond reach of a complete group: $text"

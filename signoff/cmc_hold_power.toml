@@ -10,3 +10,9 @@ patience = 4
 # first trace, run alone with --only power
 [power]
 workload = "test=workload +hold=1"
+
+# At the 120 MHz grade's clock
+[[mode]]
+name = "func"
+sdc  = ["constraints/cmc.sdc"]
+vars = { CLK_PERIOD = "8.333" }
