@@ -11,8 +11,9 @@ Design
 
 Kurashiki-CMC removes the common-mode phase from each trace of a DAS
 interrogator. A trace of up to 8,192 channels of 16-bit differential phase
-arrives from the phase demodulator two channels per cycle at 120 MHz. While
-it arrives, the block averages the reference channels, which come from the
+arrives from the phase demodulator two channels per cycle at 120 MHz, or
+at 125 MHz in the faster speed grade (section `Speed grades`_). While it
+arrives, the block averages the reference channels, which come from the
 internal reference coil and carry only laser phase, and counts the fiber
 channels of each channel position into a 512-bucket histogram. At trace end
 a scan of both histograms gives the fiber-wide median, which carries the
@@ -324,12 +325,13 @@ read value, or with the initial taps if the word was at or above the mark.
 
 Every macro has ``MEN`` low whenever it is not accessed, ``*_DLY`` tied high,
 every bit mask high and ``REN = MEN & ~WEN``, so write-through is never used.
-The read data of every macro goes straight into a capture register at its
-pins, because the macro's clock-to-output at the slow corner takes about
-6.5 ns of the 8.333 ns period. The capture register loads in the cycle after
-every read on either port, from the functional or the BIST port as
-``BIST_EN`` selects. The macro's BIST clock pin takes the same clock as its
-functional port.
+The read data of every macro goes straight into a capture register, which
+is placed at its pin, because the macro's clock-to-output at the slow
+corner takes about 6.5 ns, 6.8 ns with the late derate, of the faster
+grade's 8.0 ns period (section `Macro read path`_). The capture register
+loads in the cycle after every read on either port, from the functional or
+the BIST port as ``BIST_EN`` selects. The macro's BIST clock pin takes the
+same clock as its functional port.
 
 Access schedule
 ===============
@@ -488,13 +490,14 @@ with a ring reset.
 Bounds follow from the synchronizers. A request passes two flops and is acted
 on at the next edge, within 4 cycles of the receiving clock, so one round of
 either handshake takes at most 4 ``ring_clk`` and 4 ``clk`` cycles, about
-193 ns. A configuration write therefore reaches the main set within 8
-``ring_clk`` cycles (320 ns) after byte 3 of its frame. A main-domain event
-reaches the registers that a ring read samples within 12 ``ring_clk``
-cycles (480 ns). Every other crossing is a two-flop synchronizer. Every path
-between the two clocks is bounded by one ``clk`` period (8.333 ns), which is
-enough for the held sets because their data is stable for at least two
-cycles of the capturing clock before capture.
+193 ns (192 ns at 8.0 ns). A configuration write therefore reaches the
+main set within 8 ``ring_clk`` cycles (320 ns) after byte 3 of its frame.
+A main-domain event reaches the registers that a ring read samples within
+12 ``ring_clk`` cycles (480 ns). Every other crossing is a two-flop
+synchronizer. Every path between the two clocks is bounded by one ``clk``
+period (8.333 ns, or 8.0 ns in the faster grade), which is enough for the
+held sets because their data is stable for at least two cycles of the
+capturing clock before capture.
 
 ---------------------------
 Trace acceptance and errors
@@ -657,7 +660,7 @@ reason column lists what the reset must clear and why the length covers it.
      - Minimum
      - Reason
    * - ``rst_n``
-     - 20 ``clk`` cycles (167 ns)
+     - 20 ``clk`` cycles (167 ns at 8.333 ns, 160 ns at 8.0 ns)
      - Every main-domain flop with a reset, the reset synchronizers and the
        main side of both handshakes clear at assertion, and the latches of
        the root gates and of the register-enable gates take their closed
@@ -665,19 +668,58 @@ reason column lists what the reset must clear and why the length covers it.
        the configuration acknowledge. A ring-side status capture or
        configuration load that this change, or a round already running,
        triggers ends within 4 ``ring_clk`` cycles (160 ns) of the
-       assertion. The main side loads the status transfer register, and can
-       capture configuration, from the third ``clk`` edge after ``rst_n``
-       rises, so the reset must outlast those 160 ns.
+       assertion. While the reset is held, the main side captures no
+       configuration, and its status transfer register reloads the
+       constant reset status on every edge. The handshakes' main-side
+       flops leave reset on the second ``clk`` edge after ``rst_n`` rises.
+       On the third edge the status request flips and the synchronizers of
+       the ring side's request and acknowledge take their first samples.
+       The fifth edge is the first that can capture configuration or load
+       a changed status. The ring side's work must therefore end before the
+       third edge, which comes at least 22 periods after the assertion.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The ring node, the registers, the ring-side synchronizers and the ring
        side of both handshakes clear at assertion, and the register-file
        gate latches close within one cycle. A configuration capture or
        status load that the reset's change of request or acknowledge
-       triggers on the main side ends within 4 ``clk`` cycles (33 ns),
-       inside the reset. The 8-cycle wait after release covers the
-       ring-side acknowledge synchronizer (3 cycles) and any capture still
-       running, so the first load follows a complete handshake.
+       triggers on the main side ends within 4 ``clk`` cycles (33 ns at
+       8.333 ns, 32 ns at 8.0 ns), inside the reset. The 8-cycle wait
+       after release covers the ring-side acknowledge synchronizer
+       (3 cycles) and any capture still running, so the first load follows
+       a complete handshake.
+
+At 8.0 ns the 20 cycles of ``rst_n`` are exactly the 160 ns that the ring
+side needs, so the margin of both grades comes from the release. For a
+reset of exactly 20 cycles, the table below gives the earliest time after
+the assertion of the third and the fifth ``clk`` edge after ``rst_n``
+rises, and the margin of each over the 160 ns of the ring side's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Grade
+     - 20 cycles
+     - Third edge
+     - Margin
+     - Fifth edge
+     - Margin
+   * - 120 MHz (8.333 ns)
+     - 166.7 ns
+     - 183.3 ns
+     - 23.3 ns
+     - 200.0 ns
+     - 40.0 ns
+   * - 125 MHz (8.0 ns)
+     - 160.0 ns
+     - 176.0 ns
+     - 16.0 ns
+     - 192.0 ns
+     - 32.0 ns
+
+The smaller margin, 16.0 ns, still covers the wire of a crossing, which the
+constraints bound to one ``clk`` period.
 
 Post-reset window
 =================
@@ -730,8 +772,8 @@ The test is March C- with solid backgrounds on 512 words::
 
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-It runs at 120 MHz on one group at a time, so that it draws less than full
-load. The groups, in order, and their BIST_MAP bits are these.
+It runs at the ``func`` clock rate on one group at a time, so that it draws
+less than full load. The groups, in order, and their BIST_MAP bits are these.
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +804,9 @@ are written on port B and read on port A, then read once more on port B with
 a final ``up(r0)``. The collar beside each macro expands the pattern and
 compares the read data from the macro's own capture register. At one
 operation per cycle a group of wide macros takes 5,120 cycles and the
-histogram group 5,632 cycles, so a test takes about 26,120 cycles (218 us)
-from the rising edge of ``bist_start`` to ``bist_done``.
+histogram group 5,632 cycles, so a test takes about 26,120 cycles (218 us at
+120 MHz, 209 us at 125 MHz) from the rising edge of ``bist_start`` to
+``bist_done``.
 
 When the synchronized ``bist_en`` falls, the sequencer stops and its last
 operations drain for 5 cycles, ``BIST_EN`` falls, one idle cycle follows, and
@@ -1027,6 +1070,12 @@ padded the rest of the tree to match, and global route read setup -0.39 ns
 against -0.13 ns (run 12). The tree of each gated region starts at its root
 gate, and each half's tree reaches its macros from its root gate.
 
+The tree builder clocks the macros later than the registers around them.
+After it, the clock pins of each macro are moved up their branch, one
+buffer at a time and within the fanout limit of 8, until they lead the mean
+register arrival of their unit by 0.6 ns. The read path of section
+`Macro read path`_ gains this lead, and the paths into the macro lose it.
+
 The free branch is every ``clk`` sink that no root gate serves, that is,
 the enable gates of the free units and the free registers. Before the tree
 is built, all of them move below one buffer, ``clk_free_buf``
@@ -1070,12 +1119,14 @@ branch is launched by a register near the branch's mean arrival and
 captured at the gate's clock pin, which leads the gate's own registers by
 the gate, its chain and its leaf buffers. After the tree stage of run 19 the
 largest lead was 2.33 ns at slow, on a gate of one register, so the
-enable path has at least ``8.333 - 0.25 - 2.33`` = 5.75 ns less the gate's
+enable path has at least ``8.333 - 0.25 - 2.33`` = 5.75 ns (5.42 ns at
+8.0 ns) less the gate's
 setup time of about 0.2 ns and the 5% derate on the uncommon clock path,
 where release 1.0 gave it about 7.5 ns. The enables of these gates are the
 valid bits of the same units, a few gates deep. A root gate's clock pin
 arrives at the end of the trunk, about 3 ns ahead of the registers' mean at
-slow, so its enable from ``cmc_ctrl`` has about 4.7 ns for 0.4 ns of
+slow, so its enable from ``cmc_ctrl`` has about 4.7 ns (4.4 ns at 8.0 ns)
+for 0.4 ns of
 clock-to-output and 0.6 ns of wire to the lane's middle, as in release 1.0.
 Across the boundary between the free branch and a gated region, the
 balancing keeps the mean arrivals together, and the skew is the spread
@@ -1084,10 +1135,10 @@ margin of 0.05 ns, and setup at slow has the 5% derate on the uncommon part
 of both branches, which begins at the entry buffer as before. Scan shift
 opens every gate through its test enable at 25 MHz and uses the same tree,
 and the flow's constraints leave ``scan_en`` free, so the shift paths get
-hold repair with the rest. The memory test at 120 MHz opens the BIST and
-region gates through their enables, so neither mode has a branch that func
-does not time. Sign-off times the gates' enables in every mode at both
-corners.
+hold repair with the rest. The memory test at the ``func`` clock rate
+opens the BIST and region gates through their enables, so neither mode has
+a branch that func does not time. Sign-off times the gates' enables in
+every mode at both corners.
 
 ``ring_clk`` enters on the west edge and serves only the ring node, the
 register file and the ring side of the crossings at the west end.
@@ -1113,7 +1164,8 @@ register more than 0.45 ns from the mean on either side, with at most five repai
 load is read net by net, because OpenSTA's violation count passes an
 excess of under about 1 fF that sign-off fails.
 
-The timing modes are these.
+The timing modes are these. The ``clk`` period of ``func`` and ``bist``
+is set by the speed grade (section `Speed grades`_).
 
 .. list-table::
    :header-rows: 1
@@ -1124,7 +1176,7 @@ The timing modes are these.
      - ``ring_clk``
      - Case analysis
    * - ``func``
-     - 8.333 ns
+     - 8.333 or 8.0 ns
      - 40 ns
      - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 0
    * - ``shift``
@@ -1132,7 +1184,7 @@ The timing modes are these.
      - 40 ns
      - ``scan_en`` 1, ``test_mode`` 1, ``bist_en`` 0
    * - ``bist``
-     - 8.333 ns
+     - 8.333 or 8.0 ns
      - 40 ns
      - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 1
 
@@ -1462,6 +1514,14 @@ mutant checks pass on the changed RTL with the same eight surviving
 mutants, none of them in the new lines (run 24: 86.7% and 80% caught,
 lines 99.1%, branches 98.5%).
 
+Release 1.4 has the third change, for the 125 MHz grade (section `Short
+paths at 8.0 ns`_). The dividing step of ``cmc_norm`` forms its 36-bit
+subtraction as a carry-select pair in three instances of the new module
+``cmc_subtract``. Its reason is the step's path on release 1.3's layout
+timed at 8.0 ns, -0.190 ns at slow. The step keeps its cycle, and a Yosys
+equivalence check of the new ``cmc_norm`` against release 1.3's proves all
+785 of its equivalence points.
+
 -------------------------------
 Spare cells and metal-only ECOs
 -------------------------------
@@ -1759,6 +1819,284 @@ fault: they are within reach of a used group, whose remaining cells serve a
 later change, and the check fails only for a cell beyond reach of every
 group. OpenSTA's ``check_setup`` lists the unused spare flops' clock pins
 as unclocked, because they are tied low.
+
+------------
+Speed grades
+------------
+
+The block has two speed grades. Interrogators with a 240 MS/s ADC run the
+demodulator at 120 MHz, and those with a 250 MS/s ADC at 125 MHz, each at
+half the ADC clock. One layout serves both. It is built at an 8.0 ns
+``clk`` period and signed off twice on the same final database, once for
+each grade. The 120 MHz grade moves to this layout at its next tape-out,
+and every mask changes for both grades. Release 1.3 stays the metal-only
+revision for chips built on release 1.2's base layers, and the procedure of
+section `Metal-only ECO procedure`_ applies to the new layout as well.
+
+The grades differ only in the ``clk`` period of the ``func`` and ``bist``
+modes. The function is the same cycle for cycle, with the same ports,
+registers, latency in cycles, macros, outline and testbench. Scan shift and
+``ring_clk`` stay at 40 ns. Every other limit of this specification holds
+for both grades: the port delays in ns, the setup uncertainty of
+0.25 ns and hold uncertainty of 0.05 ns, the 5% early and late derates on
+cells and nets, the static IR limit, the share of flops behind clock gates,
+the idle and quarter-load power ratios and the latency of 540 cycles. One
+constraint file, ``constraints/cmc.sdc``, serves both grades and takes the
+``clk`` period of ``func`` and ``bist`` from the variable ``CLK_PERIOD``.
+
+The sign-off configurations of the two grades are these. Each times the
+``func``, ``shift`` and ``bist`` modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 14 14 22
+
+   * - Grade
+     - Sign-off configuration
+     - ``clk`` in ``func`` and ``bist``
+     - ``clk`` in ``shift``
+     - ``ring_clk``
+     - ``CLK_PERIOD``
+   * - 120 MHz
+     - ``cmc``
+     - 8.333 ns
+     - 40 ns
+     - 40 ns
+     - 8.333
+   * - 125 MHz
+     - ``cmc_125mhz``
+     - 8.0 ns
+     - 40 ns
+     - 40 ns
+     - 8.0, the default
+
+The budgets below are derived at 8.0 ns from the kit's Liberty tables,
+interpolated linearly, and are not results of a run. The sign-off figures
+of the new layout stand in the run record of its build.
+
+Macro read path
+===============
+
+The read data of a macro goes straight into its capture register, one
+``sg13g2_sdfrbpq_1`` per read-data pin. After global placement each of
+these registers is placed next to its pin, so the pin drives one D pin over
+about 21 um of wire. Release 1.3 left up to 277 um between them, and some
+pins carried up to 63 fF. The clock pins of each macro lead the mean
+register arrival of their unit by 0.6 ns (section `Clocking`_), which the
+read path gains.
+
+The table below gives the read path at slow (1.08 V, 125 C) with a clock
+slew of 0.15 ns at the macro and at the register, and the register at its
+unit's mean clock arrival. The D pin of ``sg13g2_sdfrbpq_1`` is 2.6 fF,
+and 21 um of Metal2 or Metal3 is at most 3.5 fF at slow (0.15 fF/um
+fitted, times 1.12), so the light load of 15 fF leaves room for a longer
+route. The column for 63 fF is release 1.3's
+worst pin. The rising output is the slower edge. The register's setup time
+is read at the macro's output slew for the load (0.096 ns at 15 fF,
+0.231 ns at 63 fF). Wire delay and the derate on the clock paths are not
+counted.
+
+.. list-table:: Read path at slow, kit's Liberty (ns)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Item
+     - 512x64, 15 fF
+     - 512x64, 63 fF
+     - 512x16, 15 fF
+     - 512x16, 63 fF
+   * - ``A_CLK`` to ``A_DOUT``, rising
+     - 6.500
+     - 6.597
+     - 6.441
+     - 6.538
+   * - the same with the 5% late derate
+     - 6.825
+     - 6.927
+     - 6.763
+     - 6.865
+   * - setup of the capture register
+     - 0.319
+     - 0.365
+     - 0.319
+     - 0.365
+   * - setup uncertainty
+     - 0.250
+     - 0.250
+     - 0.250
+     - 0.250
+   * - macro clock lead
+     - -0.600
+     - -0.600
+     - -0.600
+     - -0.600
+   * - total
+     - 6.794
+     - 6.942
+     - 6.732
+     - 6.880
+   * - slack at 8.0 ns
+     - 1.206
+     - 1.058
+     - 1.268
+     - 1.120
+   * - slack at 8.333 ns
+     - 1.539
+     - 1.391
+     - 1.601
+     - 1.453
+
+The clock-to-output comes from the ``cell_rise`` table of ``A_DOUT`` of
+each macro, between the clock slews 0.1072 and 0.1920 ns and the loads
+0.0100 and 0.0339 pF (0.0339 and 0.0640 pF for 63 fF). The setup time
+comes from the ``setup_rising`` table of pin D of ``sg13g2_sdfrbpq_1``,
+between the slews 0.0186 and 0.51636 ns on both axes. The falling edge
+gives less (at 15 fF on the 512x64 macro, 6.382 ns and 0.317 ns).
+
+Macro inputs
+============
+
+The lead costs the paths into the macros the 0.6 ns that it gives the read
+path. The table below gives the setup times of the macro inputs at slow,
+at a clock slew of 0.15 ns and a data slew of 0.20 ns, the larger of the
+rising and falling tables. The time left is the period less the lead, the
+setup uncertainty and the setup time, for the launching register's
+clock-to-output, the logic and the wire. Both macros have the same figures
+except at ``A_DIN``. The address and data pins have negative setup times in
+the kit's tables.
+
+.. list-table:: Macro inputs at slow, kit's Liberty (ns)
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Pin
+     - Setup, 512x64
+     - Setup, 512x16
+     - Left at 8.0 ns
+     - Left at 8.333 ns
+   * - ``A_ADDR``
+     - -0.549
+     - -0.549
+     - 7.699
+     - 8.032
+   * - ``A_DIN``
+     - -0.689
+     - -0.504
+     - 7.839 (512x64), 7.654 (512x16)
+     - 8.172 (512x64), 7.987 (512x16)
+   * - ``A_MEN``
+     - 0.493
+     - 0.493
+     - 6.657
+     - 6.990
+   * - ``A_WEN``
+     - 0.482
+     - 0.482
+     - 6.668
+     - 7.001
+   * - ``A_REN``
+     - 0.172
+     - 0.172
+     - 6.978
+     - 7.311
+
+At fast (1.32 V, -55 C for the macros and -40 C for the cells) the lead
+works the other way. The macro's clock is early, so a hold check at a
+macro input gains 0.6 ns. The hold times of the macro inputs at fast, at a
+clock slew of 0.08 ns and a data slew of 0.03 ns, lie between 0.217 ns
+(``A_WEN``) and 0.403 ns (``A_DIN`` of the 512x64 macro). Against a
+launching register at the unit's mean clock arrival, the lead covers even
+the largest of them with the hold uncertainty, since
+0.403 + 0.05 - 0.6 = -0.147 ns.
+
+The capture register loses the same 0.6 ns in its hold check against the
+macro's output. Its margin is the macro's clock-to-output at fast with the
+5% early derate, less the lead, the register's hold time and the hold
+uncertainty. The table below gives it for the falling output, the faster
+edge, at a load of 6 fF and a clock slew of 0.08 ns. The hold time is
+negative in the kit's table, so it adds to the margin.
+
+.. list-table:: Capture register hold at fast, kit's Liberty (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 512x64
+     - 512x16
+   * - ``A_CLK`` to ``A_DOUT``, falling
+     - 2.338
+     - 2.311
+   * - the same with the 5% early derate
+     - 2.221
+     - 2.195
+   * - macro clock lead
+     - -0.600
+     - -0.600
+   * - hold time of the capture register, subtracted
+     - +0.086
+     - +0.086
+   * - hold uncertainty
+     - -0.050
+     - -0.050
+   * - margin
+     - 1.657
+     - 1.631
+
+Port paths
+==========
+
+The ports keep their budgets in ns: 3.3 ns of input delay on the
+demodulator inputs, 3.75 ns of output delay on the framer outputs and
+20 ns on the ring ports. The share of a port path inside the block
+therefore shrinks by the 0.333 ns that the period loses. The table below
+gives that share, the period less the outside delay and the setup
+uncertainty. The ring ports are on ``ring_clk`` and do not change.
+
+.. list-table:: Time inside the block on the port paths (ns)
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Ports
+     - Outside delay
+     - At 8.333 ns
+     - At 8.0 ns
+   * - demodulator inputs (``dmd_*``)
+     - 3.3 input delay
+     - 8.333 - 3.3 - 0.25 = 4.783
+     - 8.0 - 3.3 - 0.25 = 4.450
+   * - framer outputs (``frm_*``)
+     - 3.75 output delay
+     - 8.333 - 3.75 - 0.25 = 4.333
+     - 8.0 - 3.75 - 0.25 = 4.000
+
+Short paths at 8.0 ns
+=====================
+
+The worst logic paths of release 1.3 met 8.333 ns with 0.143 ns to spare,
+so they need about 0.19 ns more at 8.0 ns. The dividing step of the gains
+unit (``cmc_norm``), a one-cycle loop, read +0.024 ns at 8.333 ns in
+run 20, so it needs about 0.31 ns more. A short path is fixed within its
+own stage, by placement, the clock tree, sizing or restructured logic
+inside the stage, and never by an added register, because the cycle
+behaviour of the block does not change. The histogram update with
+same-bucket forwarding and the divider and probe steps of the gains unit
+are one-cycle loops, which could not take a register in any case. The
+figures at 8.0 ns stand in the run record of the build.
+
+Release 1.3's final layout, timed at 8.0 ns with its extraction, missed by
+0.190 ns on the dividing step, from ``remainder_med[20]`` through the
+borrow of the 36-bit subtraction to the remainder's select, and by
+0.171 ns on a lane path whose first register drove 97 fF. The borrow
+rippled through about 25 ``sg13g2_nand3_1`` stages, which sizing cannot
+speed up. The subtraction is therefore split at bit 18. The low 18 bits
+are subtracted once, and the high 17 bits twice, with and without a borrow
+in, so that the low part's borrow only selects one of the two. Each of the
+three parts is an instance of ``cmc_subtract`` that synthesis keeps as a
+module of its own, because logic optimization of the flat unit folded the
+pair back into one ripple, 0.3 ns slower than before. Synthesized alone at
+8.0 ns with zero wire load, the step's worst path at slow takes 4.54 ns,
+against 5.47 ns before. The lane path is left to sizing, since its first
+stage was a flop driving six loads with its smallest drive.
 
 -------
 Release
