@@ -239,16 +239,21 @@ ci-flow:
 # Every result from a clean checkout: the flow to GDS, the repair round on
 # the routed database, the sign-off runs of both speed grades on that one
 # layout, the project's own checks and a row of the run table for each
-# grade. Each part runs even when an earlier one fails; the exit status
-# counts them all. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
+# grade. The two sign-off runs and the checks run side by side, with their
+# output in build/. Each part runs even when another one fails; the exit
+# status counts them all. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
 # change that moves the recorded figures.
 SIGNOFF_ARGS ?=
 GRADES       = cmc cmc_125mhz
 signoff: eco
 	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml $(SIGNOFF_ARGS); echo $$? > build/signoff_status_$$grade; \
-	done
-	$(MAKE) --no-print-directory checks; echo $$? > build/checks_status
+	  { signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) > build/signoff_$$grade.log 2>&1; \
+	    echo $$? > build/signoff_status_$$grade; } & \
+	done; \
+	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; echo $$? > build/checks_status; \
+	wait
+	for grade in $(GRADES); do tail -3 build/signoff_$$grade.log; done
+	grep -h "^PASS \|^FAIL " build/checks.log
 	for grade in $(GRADES); do \
 	  python3 scripts/run_row.py build/signoff/$$grade/report.json \
 	    $(FLOW_BUILD)/logs/ihp-sg13g2/cmc/base/5_1_grt.log $$(git rev-parse --short HEAD) $(NUM_CORES) \

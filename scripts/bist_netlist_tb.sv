@@ -5,7 +5,8 @@
 
 module bist_netlist_tb;
 
-  localparam real PERIOD_NS      = 8.333;
+  // The faster grade's clock, 125 MHz
+  localparam real PERIOD_NS      = 8.0;
   localparam real RING_PERIOD_NS = 40.0;
   localparam int  TEST_LIMIT     = 400000;
 
