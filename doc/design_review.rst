@@ -561,8 +561,8 @@ the review (T6). T1, T2 and T6 are serious, T3 to T5 minor.
        +0.075 ns, so no delay cell was added. The specification's ECO
        register rule now names the skew between clock regions, and the
        group's delay cell stays the remedy.
-     - ``make hold-paths`` and sign-off's hold at fast in every mode
-       (run 24)
+     - Release 1.3's ``make hold-paths`` and sign-off's hold at fast in
+       every mode (run 24)
    * - T2
      - The antenna step neither repaired as the procedure said nor
        stopped. In development trials ``main_hold`` (about 500 um to one
@@ -596,7 +596,8 @@ the review (T6). T1, T2 and T6 are serious, T3 to T5 minor.
      - minor
      - The script takes a net with room from the signal's buffer tree and
        never a port's own net. The table comes from the release run.
-     - Sign-off's frozen ports and pins (run 24), doc/eco_patch.rst
+     - Sign-off's frozen ports and pins (run 24), the patch table of release
+       1.3 (doc/eco_patch.rst at commit 9b282f9)
    * - T5
      - The specification chose the ECO register's leaf among those whose
        sinks all keep 0.05 ns of hold slack, which the script does not do,
@@ -606,8 +607,8 @@ the review (T6). T1, T2 and T6 are serious, T3 to T5 minor.
      - The specification now gives the rule that the script follows (a
        leaf with room, nearest a free spare scan flop) and release 1.2's
        figures, and leaves the hold of every path to the timing after
-       routing. ``make hold-paths`` times the new nets in functional mode
-       only, not the leaves' other sinks or shift mode.
+       routing. Release 1.3's ``make hold-paths`` timed the new nets in
+       functional mode only, not the leaves' other sinks or shift mode.
      - Sign-off's hold at fast in every mode (run 24)
    * - T6
      - HOLD's bit of the transfer register was reset by the ring reset,
@@ -620,3 +621,156 @@ the review (T6). T1, T2 and T6 are serious, T3 to T5 minor.
        spare flop's reset pin goes to a tie-high net of the base.
      - Bench run ``test=hold_window +seed=11``, which failed before the
        fix
+
+------------------------------------------
+Review of the release 1.4 speed grade plan
+------------------------------------------
+
+Release 1.4 adds the 125 MHz grade of section Speed grades of the
+specification: one layout built at 8.0 ns and signed off at 8.333 and
+8.0 ns. The plan was reviewed before the build, and its five findings are
+G1 to G5. G1 to G3 are serious, G4 and G5 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read-path budget left out the capture flop's setup (0.31 to
+       0.37 ns at slow) and the load on the macro outputs. At 8.0 ns a
+       capture register clocked with its macro keeps about 0.64 ns at
+       light load and 0.45 ns at the 63 fF that some release 1.3 pins
+       drive, and the 0.6 ns macro clock lead that the plan held in
+       reserve is already in the clock script.
+     - serious
+     - The budget is restated with both (specification, Macro read path).
+       The capture registers are placed at their pins after global
+       placement, 21 um from the pin at the median. A larger lead would
+       be reported with its cost at the macro inputs and on hold.
+     - The read paths of run 25 at 8.0 ns in its record, and sign-off's
+       setup at slow
+   * - G2
+     - The configuration of ``cmc`` froze release 1.2's placement, so a
+       layout rebuilt at 8.0 ns fails it.
+     - serious
+     - Release 1.4 is a full mask set for both grades, the 120 MHz product
+       moves to it at its next tape-out, release 1.3 stays the metal-only
+       revision on release 1.2's base, and ``[frozen]`` leaves the
+       configuration.
+     - The release record of run 25 and the integration notes
+   * - G3
+     - The plan kept cycle behaviour and also allowed cutting paths with
+       registers. A register in the gains unit's dividing step moves the
+       readback start and the latency by 16 cycles, and a lane stage moves
+       constants that the bench and model check.
+     - serious
+     - Cycles never change. The histogram update and the divider and probe
+       steps are one-cycle loops, and a short path is fixed within its
+       stage. The dividing step's subtraction became a carry-select pair
+       of ``cmc_subtract`` instances.
+     - The bench and model as released, passing every run on the RTL and
+       the final netlist (run 25), and the dividing step's slack at 8.0 ns
+       in run 25's record
+   * - G4
+     - The ``rst_n`` minimum of 20 ``clk`` cycles is exactly 160 ns at
+       8.0 ns, no longer longer than the 4 ``ring_clk`` cycles that the
+       specification gave as its reason.
+     - minor
+     - The specification argues from the third ``clk`` edge after the
+       release and gives the margin of both grades.
+     - Bench run ``test=resets +seed=13 +period_ns=7.993``
+   * - G5
+     - At exactly 8.0 ns the bench's ring clock keeps one phase against
+       ``clk``, so the 125 MHz runs would exercise one phase only.
+     - minor
+     - The grade's bench runs use a ``clk`` period of 7.993 ns, and the
+       power run exactly 8.0 ns.
+     - Bench runs ``test=ring_traffic +seed=12`` and ``test=resets
+       +seed=13`` at 7.993 ns, in ``make bench`` and in the 125 MHz grade's
+       sign-off bench
+
+A second review took the changed specification sections, the RTL change
+and the worst paths at placement through seven cases: the worst macro read
+path with its real load and the lead's cost at the macro inputs and on
+hold, the dividing step, the histogram update with same-bucket forwarding,
+the demodulator and framer port paths with the port-path register skew,
+``rst_n`` at its minimum length against a ring-side capture and the
+configuration handshake at the 8.0 to 40 ns ratio, the memory test on the
+macros farthest from its sequencer, and full-load power and IR drop at
+125 MHz. It timed release 1.3's layout at 8.0 ns with its extraction, read
+the placement and tree stages of two trials, and synthesized the dividing
+step alone.
+
+It found these to hold on release 1.3's layout at 8.0 ns. The
+specification's Liberty tables reproduce, and the worst read path kept
++0.317 ns through two repeaters (about +0.92 ns with the register at the
+pin). The carry-select equals the old subtraction for every operand (a
+Yosys SAT proof, the 785-point equivalence of the unit and 300,063
+simulated cases including borrows across bit 18), and its cycle count is
+unchanged. The histogram update kept +0.84 ns, the demodulator inputs
++1.00 ns and the framer outputs +2.09 ns with the port registers 0.320 ns
+from the mean, the handshake's data is stable 8 ns beyond its bound, the
+memory test's farthest paths kept +0.60 ns at slow and +0.25 ns of hold
+at fast, and power scales to about 42.3 mW with 0.42% of IR drop. Its four
+findings, V1 to V4, are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The macro clock lead climbs one buffer at a time while the macro is
+       later than its target, so it overshoots: 0.62 to 0.89 ns at slow in
+       a trial. The macro input budget used 0.6 ns, and lane 0's tap
+       macro 3 ``A_MEN`` (+0.227 ns on release 1.3's layout at 8.0 ns with
+       a 0.79 ns lead) would lose about 0.1 ns more.
+     - minor
+     - The specification gives the lead as 0.6 to about 0.9 ns and the
+       input budget with both. The climb is not bounded from above, so
+       the enables' slack rests on sign-off's timing.
+     - Sign-off's setup at slow at every macro input, both grades
+       (run 25)
+   * - V2
+     - At fast the lead is only 0.25 to 0.37 ns, and the BIST collars get
+       none, so the specification's claim that the lead covers every macro
+       input's hold time was false. A trial's tree stage started hold
+       repair at -0.627 ns on ``u_hist0`` ``B_BIST_ADDR[7]``.
+     - minor
+     - The specification gives the lead at fast and leaves the data,
+       address and BIST inputs to hold repair.
+     - Sign-off's hold at fast at every macro input (run 25)
+   * - V3
+     - The ``rst_n`` margin of 16.0 ns at 8.0 ns counted from the pin.
+       The ring side's 160 ns begin when the reset has cleared the status
+       request register, about 5.0 ns later on release 1.3's layout, and
+       the third edge reaches the synchronizer 3.6 ns after the clock
+       edge, so the margin is about 13.8 ns. The constraints bound each
+       crossing only by one ``clk`` period, which alone would allow about
+       188 ns against 179.6 ns.
+     - minor
+     - The specification gives the measured margin and says that it rests
+       on each layout's measured crossing delays (0.004 and 0.001 ns), not
+       on the constraints' bound. No tighter bound was added, because the
+       crossing paths run from the west edge to the middle of the band.
+     - Bench run ``test=resets +seed=13 +period_ns=7.993`` and the
+       crossing delays of run 25 in its record
+   * - V4
+     - The specification's short-path section gave a stale figure for the
+       dividing step (+0.024 ns at 8.333 ns, run 20) and left out three
+       other classes that missed at 8.0 ns on release 1.3's layout: the
+       lane estimate (-0.171 ns), the power accumulator (-0.143 ns) and
+       the shared multiplier (-0.014 ns).
+     - minor
+     - The section gives the four classes with release 1.3's figures at
+       8.0 ns and the fix of each.
+     - Run 25's worst paths at 8.0 ns in its record

@@ -718,8 +718,16 @@ rises, and the margin of each over the 160 ns of the ring side's work.
      - 192.0 ns
      - 32.0 ns
 
-The smaller margin, 16.0 ns, still covers the wire of a crossing, which the
-constraints bound to one ``clk`` period.
+These margins count both times from the pin. The ring side's 160 ns
+begin only when the reset has cleared the status request register, and the
+third edge reaches the acknowledge synchronizer after the clock tree's
+latency. On release 1.3's layout at slow the first took about 5.0 ns
+(0.9 ns of wire to the reset synchronizer, 3.4 ns of reset tree and the
+register's clear), and the clock latency was 3.6 ns, so the margin at
+8.0 ns is about 13.8 ns. The crossings themselves took 0.004 and 0.001 ns.
+The constraints bound each crossing only by one ``clk`` period, which alone
+would not keep this margin, so it rests on the measured delays of each
+layout, and the run record of each build gives them.
 
 Post-reset window
 =================
@@ -1073,8 +1081,12 @@ gate, and each half's tree reaches its macros from its root gate.
 The tree builder clocks the macros later than the registers around them.
 After it, the clock pins of each macro are moved up their branch, one
 buffer at a time and within the fanout limit of 8, until they lead the mean
-register arrival of their unit by 0.6 ns. The read path of section
-`Macro read path`_ gains this lead, and the paths into the macro lose it.
+register arrival of their unit by at least 0.6 ns at slow. The last step
+can overshoot by up to one buffer's delay, so the leads as built lie
+between 0.6 and about 0.9 ns (0.62 to 0.89 ns in a trial of release 1.4).
+The read path of section `Macro read path`_ gains the lead, and the paths
+into the macro lose it. At fast the same tree delays are about 2.4 times
+shorter, so the lead there is only about 0.25 to 0.37 ns.
 
 The free branch is every ``clk`` sink that no root gate serves, that is,
 the enable gates of the free units and the free registers. Before the tree
@@ -1712,7 +1724,8 @@ other sinks, and they come at most about 0.01 ns later from the added load
 (release 1.3: 0.009 ns at most, by OpenSTA on estimated wires). The worst
 hold slack of release 1.2 is 0.056 ns at fast (run 22). The leaf is not
 chosen by the slack of its sinks. Instead every new net's worst path is
-timed at slow and fast on the extracted layout (``make hold-paths``), and
+timed at slow and fast on the extracted layout (release 1.3's ``make
+hold-paths``), and
 sign-off times every path in every mode. A register fed from another clock
 region sees that region's skew in its hold check: in release 1.3 ADAPT.HOLD
 sits on the free ``ring_clk`` leaf and feeds the transfer register, whose
@@ -1749,7 +1762,13 @@ A metal-only change keeps every base layer of the released GDS, the row
 grid, every cell and its place, the power grid and the pins. Only signal
 routing on Metal1 to Metal5 and the vias between them may change, with the
 grid's straps and vias untouched. Release 1.3 (section `Tap hold`_) is the
-first such change, and the procedure below is the one that it ran:
+first such change, and the procedure below is the one that it ran. Its
+scripts (eco/eco.mk, eco/hold.tcl, eco/paths.tcl, eco/base.md5 and
+scripts/gds_compare.py with its cases) stay in release 1.3's commit
+9b282f9 and are not part of release 1.4's tree, whose layout is built
+afresh. A metal-only change of release 1.4 follows the same steps on its
+own base, with copies of those scripts pointed at release 1.4's commit and
+checksums:
 
 1. The changed RTL in rtl/ is the design of record. The layout is never
    synthesized or placed again. The base is the release's own final
@@ -1812,12 +1831,14 @@ configuration.
 
 The block's GDS holds no metal fill, because the chip fills after placing
 it, so an ECO route meets no fill inside the block, and the chip's fill
-must be redone over the block after the change. After a change the spare
+must be redone over the block after the change. On a layout with no
+group in use, such as release 1.4's, the spare check fails if any
+functional cell lies beyond reach of a complete group. After a change the
 check lists the groups that the change used and every functional cell left
 beyond reach of a complete group, with its distance. Those cells are no
 fault: they are within reach of a used group, whose remaining cells serve a
-later change, and the check fails only for a cell beyond reach of every
-group. OpenSTA's ``check_setup`` lists the unused spare flops' clock pins
+later change, and the check then fails only for a cell beyond reach of
+every group. OpenSTA's ``check_setup`` lists the unused spare flops' clock pins
 as unclocked, because they are tied low.
 
 ------------
@@ -1956,14 +1977,17 @@ gives less (at 15 fF on the 512x64 macro, 6.382 ns and 0.317 ns).
 Macro inputs
 ============
 
-The lead costs the paths into the macros the 0.6 ns that it gives the read
-path. The table below gives the setup times of the macro inputs at slow,
+The lead costs the paths into the macros what it gives the read path. The
+table below gives the setup times of the macro inputs at slow,
 at a clock slew of 0.15 ns and a data slew of 0.20 ns, the larger of the
 rising and falling tables. The time left is the period less the lead, the
 setup uncertainty and the setup time, for the launching register's
-clock-to-output, the logic and the wire. Both macros have the same figures
+clock-to-output, the logic and the wire, with the nominal lead of 0.6 ns.
+A lead of 0.9 ns leaves 0.3 ns less. Both macros have the same figures
 except at ``A_DIN``. The address and data pins have negative setup times in
-the kit's tables.
+the kit's tables. The enables are the tightest inputs: on release 1.3's
+layout timed at 8.0 ns the worst, ``A_MEN`` of lane 0's tap macro 3, had
+0.227 ns of slack with a lead of 0.79 ns.
 
 .. list-table:: Macro inputs at slow, kit's Liberty (ns)
    :header-rows: 1
@@ -2001,20 +2025,25 @@ the kit's tables.
      - 7.311
 
 At fast (1.32 V, -55 C for the macros and -40 C for the cells) the lead
-works the other way. The macro's clock is early, so a hold check at a
-macro input gains 0.6 ns. The hold times of the macro inputs at fast, at a
-clock slew of 0.08 ns and a data slew of 0.03 ns, lie between 0.217 ns
-(``A_WEN``) and 0.403 ns (``A_DIN`` of the 512x64 macro). Against a
-launching register at the unit's mean clock arrival, the lead covers even
-the largest of them with the hold uncertainty, since
-0.403 + 0.05 - 0.6 = -0.147 ns.
+works the other way, and it is smaller. The macro's clock is early, so a
+hold check at a macro input gains the lead at fast, 0.25 to 0.37 ns. The
+hold times of the macro inputs at fast, at a clock slew of 0.08 ns and a
+data slew of 0.03 ns, lie between 0.217 ns (``A_WEN``) and 0.403 ns
+(``A_DIN`` of the 512x64 macro). With the smallest lead, the largest of
+them leaves 0.403 + 0.05 - 0.25 = 0.20 ns to the launching register's
+clock-to-output and wire. The BIST collars sit on the memory test's own
+branch, outside the macro's unit, and get no lead at all. Hold repair after
+the tree therefore covers the data, address and BIST inputs, and sign-off
+times every one of them at fast. The setup that its buffers cost at slow
+is counted in the same sign-off run.
 
-The capture register loses the same 0.6 ns in its hold check against the
+The capture register loses the lead in its hold check against the
 macro's output. Its margin is the macro's clock-to-output at fast with the
 5% early derate, less the lead, the register's hold time and the hold
 uncertainty. The table below gives it for the falling output, the faster
-edge, at a load of 6 fF and a clock slew of 0.08 ns. The hold time is
-negative in the kit's table, so it adds to the margin.
+edge, at a load of 6 fF and a clock slew of 0.08 ns, with the full 0.6 ns
+as a bound. The hold time is negative in the kit's table, so it adds to
+the margin.
 
 .. list-table:: Capture register hold at fast, kit's Liberty (ns)
    :header-rows: 1
@@ -2073,9 +2102,7 @@ Short paths at 8.0 ns
 =====================
 
 The worst logic paths of release 1.3 met 8.333 ns with 0.143 ns to spare,
-so they need about 0.19 ns more at 8.0 ns. The dividing step of the gains
-unit (``cmc_norm``), a one-cycle loop, read +0.024 ns at 8.333 ns in
-run 20, so it needs about 0.31 ns more. A short path is fixed within its
+so they need about 0.19 ns more at 8.0 ns. A short path is fixed within its
 own stage, by placement, the clock tree, sizing or restructured logic
 inside the stage, and never by an added register, because the cycle
 behaviour of the block does not change. The histogram update with
@@ -2083,20 +2110,43 @@ same-bucket forwarding and the divider and probe steps of the gains unit
 are one-cycle loops, which could not take a register in any case. The
 figures at 8.0 ns stand in the run record of the build.
 
-Release 1.3's final layout, timed at 8.0 ns with its extraction, missed by
-0.190 ns on the dividing step, from ``remainder_med[20]`` through the
-borrow of the 36-bit subtraction to the remainder's select, and by
-0.171 ns on a lane path whose first register drove 97 fF. The borrow
-rippled through about 25 ``sg13g2_nand3_1`` stages, which sizing cannot
-speed up. The subtraction is therefore split at bit 18. The low 18 bits
-are subtracted once, and the high 17 bits twice, with and without a borrow
+Release 1.3's final layout, timed at 8.0 ns with its extraction, missed on
+four classes of path at slow. The table below gives the worst of each.
+
+.. list-table:: Release 1.3's layout at 8.0 ns, worst setup paths at slow
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Path
+     - Slack
+     - Fix in release 1.4
+   * - dividing step of ``cmc_norm``, ``remainder_med[20]`` through the
+       borrow to the remainder's select
+     - -0.190 ns
+     - carry-select subtraction
+   * - lane estimate, ``med_value[10]`` to a product register of lane 0
+     - -0.171 ns
+     - sizing and placement
+   * - power accumulator of ``cmc_norm``, ``step[3]`` to ``power[31]``
+     - -0.143 ns
+     - sizing and placement
+   * - shared multiplier of ``cmc_norm``, ``operand_x[2]`` to
+       ``partial_low[23]``
+     - -0.014 ns
+     - sizing and placement
+
+In the dividing step the borrow rippled through about 25
+``sg13g2_nand3_1`` stages, which sizing cannot speed up, so the
+subtraction is split at bit 18. The low 18 bits are subtracted once, and the high 17 bits twice, with and without a borrow
 in, so that the low part's borrow only selects one of the two. Each of the
 three parts is an instance of ``cmc_subtract`` that synthesis keeps as a
 module of its own, because logic optimization of the flat unit folded the
 pair back into one ripple, 0.3 ns slower than before. Synthesized alone at
 8.0 ns with zero wire load, the step's worst path at slow takes 4.54 ns,
-against 5.47 ns before. The lane path is left to sizing, since its first
-stage was a flop driving six loads with its smallest drive.
+against 5.47 ns before. The other three classes are left to sizing and
+placement at 8.0 ns: the lane path's first stage was a flop driving six
+loads with its smallest drive, and the gains unit's paths were placed and
+repaired for 8.333 ns.
 
 -------
 Release
