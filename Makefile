@@ -65,8 +65,10 @@ RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 $(SYNTH_ODB): $(RTL_SOURCES) design.json flow/synth.tcl flow/config.mk constraints/cmc.sdc
 	$(ORFS) synth
 
+# The floorplan stage sources the global-route layer settings and keeps them
+# in its database, so a change to them reruns the flow from here
 $(FLOOR_ODB): $(SYNTH_ODB) flow/layer_rc.tcl flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl \
-              flow/make_tracks.tcl flow/scan_replace.tcl
+              flow/make_tracks.tcl flow/scan_replace.tcl flow/fastroute.tcl
 	$(ORFS) do-floorplan
 
 $(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/post_global_place.tcl flow/place_repair.tcl \
