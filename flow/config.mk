@@ -79,7 +79,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl

@@ -643,7 +643,6 @@ set start_time [clock seconds]
 remove_fillers
 set cells_before [llength [$block getInsts]]
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # =============================================================================
 # Repair rounds
