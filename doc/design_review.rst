@@ -652,8 +652,9 @@ G1 to G5. G1 to G3 are serious, G4 and G5 minor.
        The capture registers are placed at their pins after global
        placement, 21 um from the pin at the median. A larger lead would
        be reported with its cost at the macro inputs and on hold.
-     - The read paths of run 25 at 8.0 ns in its record, and sign-off's
-       setup at slow
+     - Sign-off's setup at slow on the read paths. Not yet covered: runs 25
+       and 26 missed setup elsewhere, and their read paths were not
+       reported
    * - G2
      - The configuration of ``cmc`` froze release 1.2's placement, so a
        layout rebuilt at 8.0 ns fails it.
@@ -662,7 +663,8 @@ G1 to G5. G1 to G3 are serious, G4 and G5 minor.
        moves to it at its next tape-out, release 1.3 stays the metal-only
        revision on release 1.2's base, and ``[frozen]`` leaves the
        configuration.
-     - The release record of run 25 and the integration notes
+     - The configurations of both grades (no ``[frozen]``) and the
+       integration notes; release 1.4 is not yet released
    * - G3
      - The plan kept cycle behaviour and also allowed cutting paths with
        registers. A register in the gains unit's dividing step moves the
@@ -673,9 +675,10 @@ G1 to G5. G1 to G3 are serious, G4 and G5 minor.
        steps are one-cycle loops, and a short path is fixed within its
        stage. The dividing step's subtraction became a carry-select pair
        of ``cmc_subtract`` instances.
-     - The bench and model as released, passing every run on the RTL and
-       the final netlist (run 25), and the dividing step's slack at 8.0 ns
-       in run 25's record
+     - The bench and model as released, passing every run on the changed
+       RTL at both clocks (``make bench``), and the Yosys equivalence
+       check of the dividing step. The final netlist's bench runs and the
+       step's slack at 8.0 ns on a closed layout are not yet covered
    * - G4
      - The ``rst_n`` minimum of 20 ``clk`` cycles is exactly 160 ns at
        8.0 ns, no longer longer than the 4 ``ring_clk`` cycles that the
@@ -738,8 +741,8 @@ findings, V1 to V4, are minor.
      - The specification gives the lead as 0.6 to about 0.9 ns and the
        input budget with both. The climb is not bounded from above, so
        the enables' slack rests on sign-off's timing.
-     - Sign-off's setup at slow at every macro input, both grades
-       (run 25)
+     - Sign-off's setup at slow at every macro input, both grades, once
+       the layout closes; leads of 0.60 to 0.87 ns in runs 25 and 26
    * - V2
      - At fast the lead is only 0.25 to 0.37 ns, and the BIST collars get
        none, so the specification's claim that the lead covers every macro
@@ -748,7 +751,8 @@ findings, V1 to V4, are minor.
      - minor
      - The specification gives the lead at fast and leaves the data,
        address and BIST inputs to hold repair.
-     - Sign-off's hold at fast at every macro input (run 25)
+     - Sign-off's hold at fast at every macro input, once the layout
+       closes
    * - V3
      - The ``rst_n`` margin of 16.0 ns at 8.0 ns counted from the pin.
        The ring side's 160 ns begin when the reset has cleared the status
@@ -762,8 +766,8 @@ findings, V1 to V4, are minor.
        on each layout's measured crossing delays (0.004 and 0.001 ns), not
        on the constraints' bound. No tighter bound was added, because the
        crossing paths run from the west edge to the middle of the band.
-     - Bench run ``test=resets +seed=13 +period_ns=7.993`` and the
-       crossing delays of run 25 in its record
+     - Bench run ``test=resets +seed=13 +period_ns=7.993``. The crossing
+       delays of release 1.4's layout are not yet measured
    * - V4
      - The specification's short-path section gave a stale figure for the
        dividing step (+0.024 ns at 8.333 ns, run 20) and left out three
@@ -773,4 +777,4 @@ findings, V1 to V4, are minor.
      - minor
      - The section gives the four classes with release 1.3's figures at
        8.0 ns and the fix of each.
-     - Run 25's worst paths at 8.0 ns in its record
+     - The specification's table and runs/r25_speed_grade.rst

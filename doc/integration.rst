@@ -13,7 +13,7 @@ Kurashiki-CMC (top module ``cmc``) removes the common-mode phase from the
 traces of the DAS interrogator. It is delivered as one flat hard block in
 IHP SG13G2, a 5:1 strip that sits between two neighbors. Traces arrive from
 the phase demodulator on the north long edge, two channels per cycle at
-120 MHz, and the corrected channels leave for the framer on the south long
+120 or 125 MHz by the speed grade, and the corrected channels leave for the framer on the south long
 edge at the same rate. The byte-wide register ring, the scan chains and the
 memory test use the west short edge. Twelve of the fourteen SRAM macros
 stand in two rows along the long edges, and the other two in the middle of
@@ -35,8 +35,16 @@ Via1 to Via4 changed. Every other mask, every cell and its place, the pins,
 the outline and the supply straps are those of release 1.2, so the chip's
 LEF and the block's place stay as they are. The netlist, GDS, parasitics
 and timing views are new, and the chip's fill must be redone over the
-block. The figures of that section come from run 24. Unless a table names
-run 24, the other figures of these notes are release 1.2's, from run 22.
+block. The figures of that section come from run 24.
+
+Release 1.4 will add a 125 MHz speed grade as a new layout of the whole
+block, built at 8.0 ns and signed off at both grades (section `Speed
+grades`_). Every mask will change. The function, ports, registers,
+latency, outline and port budgets stay those of release 1.3. Release 1.4
+is not signed off yet: its layout misses timing at both grades, and no
+view of it is handed over. Release 1.3 is the release to integrate. Unless
+a table names run 24, the figures of these notes are release 1.2's, from
+run 22.
 
 The figures of these notes come from run 22, the closing run of release 1.2,
 a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean clone of
@@ -1512,11 +1520,12 @@ The density figures of section `Density and fill`_ are those of release
 1.2; run 24's are given in its record.
 
 The spare cells that the change used, with their connections, and every
-load that it moved from one net to another are listed below, as the script
-wrote them in run 24 (``make eco-table``). Instance and net names are the
-database's.
-
-.. include:: eco_patch.rst
+load that it moved from one net to another are listed in release 1.3's
+patch table (doc/eco_patch.rst at commit 9b282f9), as its script wrote them
+in run 24. Release 1.3 is rebuilt from that commit: ``git checkout
+9b282f9``, then ``make base`` and ``make signoff`` with an empty
+``build/``, since its build needs release 1.2's commit d27944f in the
+clone's history.
 
 Six registers are new, each on a spare scan flop on a leaf of its own
 clock gate, and each is stitched into its domain's scan chain ahead of the
@@ -1573,6 +1582,55 @@ groups that the change used and the cells beyond 250 um of a complete
 group, 14,367 of the 47,343 functional cells in run 24 (the worst at
 449.4 um), all within reach of a used group, whose remaining cells serve a
 later change.
+
+------------
+Speed grades
+------------
+
+From release 1.4 the block is delivered in two speed grades of one
+layout, built at 8.0 ns and signed off twice on the same final database:
+as ``cmc`` with ``clk`` at 8.333 ns (120 MHz, for a 240 MS/s ADC) and as
+``cmc_125mhz`` with ``clk`` at 8.0 ns (125 MHz, for a 250 MS/s ADC). This
+section describes how the chip uses the two grades. Release 1.4 is not
+signed off yet (runs 25 and 26 missed timing), so until it is, release 1.3
+at 120 MHz is the only grade to integrate.
+The grade is the chip's choice of ``clk`` period in its functional and
+memory-test modes. Nothing in the block is configured for it, and its
+cycle behaviour is the same at both. Scan shift and ``ring_clk`` stay at
+25 MHz, and the port budgets are the same in ns at both grades.
+
+The constraints of each grade are the hand-off SDC files below, one for
+each mode. The chip's timing of the block must use the files of its grade,
+and the files of the 125 MHz grade also serve a chip that runs the block
+below 125 MHz.
+
+.. list-table:: Hand-off constraints by speed grade
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Grade
+     - ``clk`` in ``func`` and ``bist``
+     - Files
+   * - 120 MHz
+     - 8.333 ns
+     - ``cmc_func.sdc``, ``cmc_shift.sdc``, ``cmc_bist.sdc``
+   * - 125 MHz
+     - 8.0 ns
+     - ``cmc_125mhz_func.sdc``, ``cmc_125mhz_shift.sdc``,
+       ``cmc_125mhz_bist.sdc``
+
+The source of all six is ``constraints/cmc.sdc``, which takes the period
+from the variable ``CLK_PERIOD`` (8.333 or 8.0, 8.0 by default). The
+shift-mode files of the two grades are equal. The abstract LEF and the
+Liberty timing models are one set for both grades, because a timing model
+holds arcs and not the period.
+
+Every mask of release 1.4 differs from release 1.3's, for both grades, so
+the chip takes the new GDS, LEF, netlist, parasitics and timing views, and
+its fill over the block must be generated again. The 120 MHz product moves
+to release 1.4 at its next tape-out. A chip already built on release 1.2's
+base layers keeps release 1.3, the metal-only revision, which stays at
+120 MHz only.
 
 ----------------
 Density and fill
@@ -1811,9 +1869,10 @@ were not read from the views.
        its own OpenROAD session with only that corner's libraries and SPEF
    * - SDC
      - ``make views-sdc``
-     - ``cmc_func.sdc``, ``cmc_shift.sdc``, ``cmc_bist.sdc``
-     - constraints of each mode as read on the built clock tree, with the
-       port budgets counted from the mean clock arrival
+     - ``cmc_func.sdc``, ``cmc_shift.sdc``, ``cmc_bist.sdc``, and the same
+       three as ``cmc_125mhz_*.sdc``
+     - constraints of each mode and speed grade as read on the built clock
+       tree, with the port budgets counted from the mean clock arrival
 
 The kit gives the macros' fast model at 1.32 V and -55 C only, so the fast
 views pair it with the standard cells at 1.32 V and -40 C.

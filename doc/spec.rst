@@ -2201,3 +2201,9 @@ trace held (sign-off's figure with the SRAMs, run 24). The release run of
 the sign-off command on the same build, at commit e4328a0, which adds run
 24's record, ended ``SIGNOFF PASS cmc: 31 passed``. Run 24's record in
 runs/ gives the lines and what was left unchecked.
+
+Release 1.4, the 125 MHz grade of section `Speed grades`_, is not
+released. Its first two builds, runs 25 and 26, routed with setup misses
+of up to 1.9 ns at 8.0 ns in the gains unit's congested channel above the
+histogram macros, and neither was signed off. Their record in runs/ gives
+the figures and the cause.

@@ -225,6 +225,24 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 773,531
+   * - 25 125 MHz grade, first build
+     - 92738d3
+     - global route (GRT-0232); resumed at c6e5a70 to routing
+     - -2.94
+     - -147 (flow's extraction)
+     - not timed
+     - 0 at first route
+     - not read
+     - not read
+   * - 26 125 MHz grade, Metal3 at 0.4
+     - 888b516
+     - routed; repair round
+     - -1.916 (8.0 ns), -1.583 (8.333 ns)
+     - -121.5 (8.0 ns)
+     - -0.246
+     - 0
+     - 0
+     - not read
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -255,4 +273,8 @@ the sign-off command. Run 06 itself was made with the configuration of commit
 layout figures. Runs 05 F1 and M1 were timed by an OpenROAD session on the
 flow's extraction with both corners loaded; run 06 by the sign-off command,
 one corner at a time. The F1 cell area is the design area at global route
-less the macros.
+less the macros. Runs 25 and 26 used the RTL of commit 31c5c70, with the dividing
+step's carry-select, at an 8.0 ns period. Run 25's figures are the flow's
+own extraction after its resumed routing; run 26's setup and hold come from
+the sign-off command's timing alone on its routed database before the
+repair round, and its router DRC count is the detailed router's own.
