@@ -167,6 +167,16 @@ The repair round went on to extract its own result and repair again, up
 to five rounds. Its later rounds are not part of this record, and no
 sign-off run was made on its result.
 
+The picture below is run 26's routed database before the repair round,
+drawn by the layout picture's scripts (scripts/layout_dump.tcl and
+scripts/layout_png.py on the flow's 6_final.odb), with the same colours as
+the README's picture. The gains unit (light orange) fills the channel
+between the histogram macros and the north row and runs on east of them
+to about x = 3,230 um.
+
+.. image:: r26_layout.png
+   :alt: Run 26's routed layout before the repair round, coloured by unit
+
 Cause
 -----
 
