@@ -163,9 +163,15 @@ round 1 of the repair round::
     [INFO FLW-0974] round 1: setup -1.916, hold -0.246, slew 78, capacitance 45, fanout 18, load near limit 52, late port registers 34, early port registers 1
     [INFO FLW-0960] round 1 repaired, estimated wires: setup wns 0.105 tns 0.000, hold wns -0.025 tns -0.042
 
-The repair round went on to extract its own result and repair again, up
-to five rounds. Its later rounds are not part of this record, and no
-sign-off run was made on its result.
+Round 1 touched 1,391 nets and removed 672 wires. The detailed route of
+its edits then started from 21,793 violations and was at 13,683 after its
+second pass, 50 minutes into the round, when this record was written, so
+the round's own next extraction is not part of it, and no sign-off run was
+made on its result::
+
+    [INFO FLW-0964] round 1: 1391 nets touched, 672 wires removed
+    [INFO DRT-0199]   Number of violations = 21793.
+    [INFO DRT-0199]   Number of violations = 13683.
 
 The picture below is run 26's routed database before the repair round,
 drawn by the layout picture's scripts (scripts/layout_dump.tcl and
