@@ -46,7 +46,7 @@ module cmc_cdc (
   assign cfg_load = (cfg_wait == 4'd8) & (cfg_req == cfg_ack_sync);
 
   // A ring reset returns the command toggles to 0. The first transfer after
-  // it is marked fresh, so the main side records the toggles without acting.
+  // it is marked fresh, so the main side compares its toggles with 0.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       cfg_wait  <= 4'd0;
@@ -115,7 +115,17 @@ module cmc_cdc (
       main_hold <= cfg_transfer_hold;
   end
 
-  // Commands are toggles. The first capture after either reset only records them.
+  // Commands are toggles. The first capture after a main reset only records
+  // them, unless it is fresh: a fresh transfer's toggles count from 0, so a
+  // write made after a ring reset acts and the ring reset itself does not.
+  logic init_base;
+  logic clear_base;
+  logic known_base;
+
+  assign init_base  = cfg_fresh_transfer ? 1'b0 : init_seen;
+  assign clear_base = cfg_fresh_transfer ? 1'b0 : clear_seen;
+  assign known_base = cfg_fresh_transfer | seen_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_first    <= 1'b0;
@@ -126,8 +136,8 @@ module cmc_cdc (
       clear_request <= 1'b0;
     end else begin
       capture       <= cfg_take;
-      init_request  <= cfg_take & seen_first & ~cfg_fresh_transfer & (cfg_transfer.init_toggle != init_seen);
-      clear_request <= cfg_take & seen_first & ~cfg_fresh_transfer & (cfg_transfer.clear_toggle != clear_seen);
+      init_request  <= cfg_take & known_base & (cfg_transfer.init_toggle != init_base);
+      clear_request <= cfg_take & known_base & (cfg_transfer.clear_toggle != clear_base);
       if (cfg_take) begin
         seen_first <= 1'b1;
         init_seen  <= cfg_transfer.init_toggle;
@@ -144,6 +154,7 @@ module cmc_cdc (
   logic    status_ack;
   logic    status_ack_sync;
   logic    status_load;
+  logic    status_run;
 
   cmc_sync u_sync_status_ack (
     .clk   (clk),
@@ -152,7 +163,17 @@ module cmc_cdc (
     .q     (status_ack_sync)
   );
 
-  assign status_load = status_req == status_ack_sync;
+  // The reset clears the request and its acknowledge alike, so the load is
+  // held off until the first edge after release. Otherwise the register would
+  // reload under a ring-side capture that the reset left pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      status_run <= 1'b0;
+    else
+      status_run <= 1'b1;
+  end
+
+  assign status_load = status_run & (status_req == status_ack_sync);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
