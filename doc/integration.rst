@@ -540,9 +540,10 @@ Clocks
 
 The block has two clocks, listed below. They enter as plain clocks and are
 asynchronous to each other. ``clk`` is the ADC clock divided by two outside
-the block. Both clocks must run while either reset is asserted. Sign-off
-timed each clock pin as driven by an ``sg13g2_buf_2``, like the other
-inputs.
+the block. Both clocks must run while either reset is asserted. Either
+clock may stop while neither reset is asserted, and the crossings complete
+when it runs again. Sign-off timed each clock pin as driven by an
+``sg13g2_buf_2``, like the other inputs.
 
 .. list-table::
    :header-rows: 1
@@ -1006,8 +1007,9 @@ release them asynchronously. Their lengths and release are listed below.
      - The main domain leaves reset on the second rising ``clk`` edge after
        the pin rises. The post-reset window follows, in which INIT_BUSY reads
        1 and a start-of-trace is refused and counted. With the ring running
-       and out of reset the window ends 263 ``clk`` cycles after the pin
-       rises.
+       and out of reset, a start-of-trace from the third to the 263rd rising
+       ``clk`` edge after the pin rises is refused, and from the 264th it is
+       judged by the usual rules.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 ``ring_clk`` cycles (160 ns)
@@ -1025,7 +1027,8 @@ The power-up order is as follows.
 #. Release the resets in either order.
 #. Keep ``ring_in_valid`` low for at least one ``ring_clk`` cycle after
    ``ring_rst_n`` rises, then write the configuration over the ring.
-#. Send the first trace once STATUS reads INIT_BUSY 0.
+#. Send the first trace once STATUS reads INIT_BUSY 0 in a read made at
+   least 12 ``ring_clk`` cycles after the later of the two resets rises.
 
 The post-reset window ends only after a configuration capture from the ring
 side. When ``ring_rst_n`` is released after ``rst_n``, the window therefore

@@ -244,8 +244,9 @@ Framer output
 -------------
 
 A corrected trace leaves in channel order with ``frm_sot`` high on its first
-beat. There is no ready, so the framer must take every beat. ``frm_phase0``
-and ``frm_phase1`` load only with a valid beat and hold their value while
+beat, and ``frm_sot`` is low whenever ``frm_valid`` is low. There is no
+ready, so the framer must take every beat. ``frm_phase0`` and
+``frm_phase1`` load only with a valid beat and hold their value while
 ``frm_valid`` is low. They are undefined until the first corrected beat
 after power-up. A main reset drops ``frm_valid`` at once, and the rest of the
 trace is lost.
@@ -332,9 +333,10 @@ on the edge that receives byte 1. A claimed write changes the register on the
 edge that receives byte 3, and its bytes are forwarded unchanged apart from
 the hop. Because a claimed frame leaves with hop 255, no later node claims
 it, provided the ring has at most 255 nodes. ``ring_out_data`` holds its
-last value while ``ring_out_valid`` is low. After ``ring_rst_n`` is released
-the node forwards nothing (``ring_out_valid`` low) and claims nothing until it
-has seen ``ring_in_valid`` low for one cycle. The first byte of a frame can
+last value while ``ring_out_valid`` is low, and a ring reset clears it to 0.
+After ``ring_rst_n`` is released the node forwards nothing
+(``ring_out_valid`` low) and claims nothing until it has seen
+``ring_in_valid`` low for one cycle. The first byte of a frame can
 be taken on the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, with
 ``ring_in_valid`` low on the third.
 
@@ -459,13 +461,15 @@ continuously. The registers are listed below.
        to 3 and bits 4 to 11 tap macros 0 to 7.
 
 Registers 0x10 to 0x15 read 0 after a ring reset until the next status
-transfer, and 0 after a main reset apart from the live bits. LAST_REF
-changes when a trace's reference average is ready, a few cycles after its
-last beat, LAST_MED when its median is ready, and TRACES when its last tap
-word is written, or for a held trace in the cycle in which it would have
-been written. A discarded trace changes none of them. The STATUS bits are
-listed below. Sticky bits stay set until CTRL.STATUS_CLEAR or a main reset,
-and live bits follow the state.
+transfer, and 0 after a main reset apart from the live bits. INIT_BUSY is
+valid in a read made at least 12 ``ring_clk`` cycles after the later of the
+two resets rises. LAST_REF changes when a trace's reference average is
+ready, a few cycles after its last beat, LAST_MED when its median is ready,
+and TRACES when its last tap word is written, or for a held trace in the
+cycle in which it would have been written. A discarded trace changes none
+of them and sets neither NO_REF nor NO_FIBER. The STATUS bits are listed
+below. Sticky bits stay set until CTRL.STATUS_CLEAR or a main reset, and
+live bits follow the state.
 
 .. list-table::
    :header-rows: 1
@@ -664,7 +668,9 @@ Integration notes
 
 ``clk`` and ``ring_clk`` are asynchronous, and no phase relation is assumed.
 ``clk`` is the ADC clock divided by two outside the block and arrives as a
-plain clock. Both clocks must run while either reset is asserted.
+plain clock. Both clocks must run while either reset is asserted. Either
+clock may stop while neither reset is asserted, and the crossings complete
+when it runs again.
 
 Both resets assert asynchronously and may be released asynchronously, since
 each is synchronized inside. ``rst_n`` must be held for at least 20 ``clk``

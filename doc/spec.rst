@@ -125,9 +125,11 @@ Trace timeline and latency
 ==========================
 
 The budget below runs from the last input beat at the port to the first
-output beat at the port and must stay at or under 540 cycles. The histogram
-clear must end before the next trace's first update, which comes at least
-560 cycles after the last beat. Every step is fixed, and the readback start
+output beat at the port and must stay at or under 540 cycles. Cycle counts
+between ports run from the ``clk`` edge that samples the input beat to the
+``clk`` edge that samples the output beat. The histogram clear must end
+before the next trace's first update, which comes at least 560 cycles after
+the last beat. Every step is fixed, and the readback start
 (``RB_LATENCY``) is 298 cycles after the last beat.
 
 .. list-table::
@@ -178,7 +180,7 @@ A lane reads n channels from its readback start RB, where n is its channel
 count rounded up to an even number, or twice the beats with one lane. Each
 tap word is written back 11 cycles after its read, so the lane's last tap
 write and its done pulse follow at RB + n + 11. The next readback may start
-from RB + n + 13. Rule d of section `Acceptance`_ keeps every readback start
+from RB + n + 12. Rule d of section `Acceptance`_ keeps every readback start
 at or after that cycle, so a readback never waits for the one before it.
 
 Readback and output
@@ -265,7 +267,13 @@ of value x::
    w_med' = sat16(w_med + ((G_med * e + rnd) >>> s))
 
 Because each channel owns its taps, the corrected values do not depend on
-``LANES``.
+``LANES``, except at channels 2B and 2B+1 after a trace of an odd number B
+of beats. With two lanes that trace writes their taps, the unused half of
+its last tap word, with the initial taps of its own copy when that word was
+at or above the mark. With one lane their tap word lies at the mark. A
+later, longer trace after W_REF_INIT or W_MED_INIT changed without an INIT
+then corrects them from the old initial taps with two lanes and from the
+new ones with one.
 
 --------
 Memories
@@ -516,12 +524,12 @@ With no earlier trace since the post-reset window, b to d hold.
 a. The post-reset window has ended, the synchronized ``bist_en`` is low, and
    the block is not in a memory test or its entry or exit.
 b. The histograms are free, which holds from 518 cycles after the last beat
-   of the previous trace. After a discarded trace it holds about 518 cycles
+   of the previous trace. After a discarded trace it holds from 517 cycles
    after the start-of-trace that discarded it, because the discarded counts
    are scanned and cleared as usual.
 c. The previous trace's readback has started, which b implies.
 d. The collision rule. The previous readback must leave its lane free by the
-   new trace's earliest readback start. A lane is free from RB + n + 13, as
+   new trace's earliest readback start. A lane is free from RB + n + 12, as
    section `Trace timeline and latency`_ gives, so the rule is
    ``t - L >= n_prev - B_new + 13``, where n_prev is B_prev rounded up to an
    even number (``2 B_prev`` with one lane).
@@ -743,10 +751,10 @@ With ``ring_clk`` running and the ring out of reset, a capture arrives long
 before the clear ends, so the clear sets the length. The window then ends
 263 ``clk`` cycles after ``rst_n`` rises (2 synchronizer edges, 3 cycles to
 the clear start, 256 cycles of clear, and 2 cycles to leave the window and
-register the acceptance), which simulation confirms. A start-of-trace before
-that is refused, and one after it is judged by the usual rules. With the ring
-in reset, the window lasts until the first capture after the ring reset's
-wait.
+register the acceptance), which simulation confirms. A start-of-trace from
+the third to the 263rd rising ``clk`` edge after ``rst_n`` rises is refused,
+and from the 264th it is judged by the usual rules. With the ring in reset,
+the window lasts until the first capture after the ring reset's wait.
 
 -----------
 Memory test
@@ -1338,10 +1346,10 @@ becomes about 34,000.
 
 With one lane the readback takes two cycles per beat, so the input of a new
 trace could overtake it in the trace buffer. A new trace is therefore
-accepted only when, in addition to rules a to d, the previous readback has
-run for at least ``min(B_new, B_prev)`` cycles, that is, once it has passed
-the middle of a trace of equal length. The check is made 3 cycles late, to
-the safe side. Rule d then reads ``t - L >= 2 B_prev - B_new + 13``. The
+accepted only when, in addition to rules a to d,
+``t - L >= 298 + min(B_new, B_prev)``, that is, once the previous readback
+has run for ``min(B_new, B_prev)`` cycles and passed the middle of a trace
+of equal length. Rule d then reads ``t - L >= 2 B_prev - B_new + 13``. The
 trace rate falls to 55% of the two-lane rate. The single lane reads all
 twelve wide macros from the center of the strip, so its macro paths are
 about twice as long, and its cells fit only the closed-up rows.
@@ -1365,8 +1373,8 @@ measured column is from the workload run on the RTL with ``LANES = 2``.
      - Limit
      - Measured
    * - ``latency_cycles``
-     - largest count from a trace's last input beat to its first output beat
-       at the ports, over the run
+     - largest count from the ``clk`` edge that samples a trace's last input
+       beat to the edge that samples its first output beat, over the run
      - at most 540
      - 306
    * - ``out_cycles``
