@@ -461,7 +461,9 @@ continuously. The registers are listed below.
        to 3 and bits 4 to 11 tap macros 0 to 7.
 
 Registers 0x10 to 0x15 read 0 after a ring reset until the next status
-transfer, and 0 after a main reset apart from the live bits. INIT_BUSY is
+transfer. During a main reset they keep a complete set from before the
+reset, and from 12 ``ring_clk`` cycles after ``rst_n`` rises they read 0
+apart from the live bits. INIT_BUSY is
 valid in a read made at least 12 ``ring_clk`` cycles after the later of the
 two resets rises. LAST_REF changes when a trace's reference average is
 ready, a few cycles after its last beat, LAST_MED when its median is ready,
@@ -574,16 +576,29 @@ are not visible at the ports apart from the values checked by the model.
        is cut, and a write whose byte 3 had not arrived is not made.
    * - ring reset after an odd number of INIT or STATUS_CLEAR writes
      - No command follows. The first transfer after a ring reset is marked
-       fresh, and the main side only records its toggles.
+       fresh, and the main side compares its toggles with 0, their value
+       after the reset.
+   * - CTRL write in the first frame after a ring reset, or after both
+       resets
+     - The command acts as at any other time, because the fresh transfer's
+       toggles count from 0.
+   * - main reset within one ``ring_clk`` cycle after the main side captured
+       the first transfer after a ring reset
+     - The ring side can miss that capture's acknowledge, and the main side
+       then captures the same fresh transfer again after release, so a
+       command that it carries acts a second time. A second INIT has no
+       effect, because the reset clears every tap mark. A second
+       STATUS_CLEAR clears OVERRUN and REFUSED of a start-of-trace refused
+       in the first cycles after release.
    * - ring reset during a configuration transfer
      - The main side captures either the complete old set or the next
        complete set, never a mixture, because the transfer register has no
        reset and is reloaded only after the 8-cycle wait.
    * - main reset during a status transfer
-     - The ring side captures the complete old status set, because the
-       status transfer register has no reset and a ``rst_n`` of the minimum
-       length outlasts the capture. The main side reloads the register from
-       the first cycle after release.
+     - The ring side captures the complete set that its request carried,
+       because the status transfer register has no reset and is not loaded
+       while ``rst_n`` is low. The main side loads the register again on the
+       fourth ``clk`` edge after ``rst_n`` rises.
    * - start-of-trace on the two edges that release the main reset
      - Ignored without any count. Its later beats set EXTRA.
    * - start-of-trace in the post-reset window

@@ -476,24 +476,31 @@ Writing CTRL.INIT flips init_toggle and writing CTRL.STATUS_CLEAR flips
 clear_toggle. When a captured toggle differs from the last one seen, the main
 side sets init_pending or clears the sticky status bits and REFUSED. Two
 writes of one CTRL bit that fall into one transfer cancel each other. After a
-main reset the first capture only records the toggles, so a main reset never
-issues a command.
+main reset the first capture only records the toggles, unless it is fresh,
+so a main reset never issues a command.
 
 Both toggles return to 0 with the other ring registers, while the main side
 keeps its last seen values through a ring reset. The ring side therefore
-marks the first transfer after a ring reset as fresh, and the main side only
-records the toggles of a fresh transfer, so a ring reset never issues a
-command. After a ring reset the ring side waits 8 ``ring_clk`` cycles before
-its first load.
+marks the first transfer after a ring reset as fresh, and the main side
+compares a fresh transfer's toggles with 0 instead of its last seen values.
+A ring reset alone then issues no command, and a CTRL write made after the
+release acts, also when its frame ends before the first transfer. This
+holds after both resets too, since their first capture is fresh. After a
+ring reset the ring side waits 8 ``ring_clk`` cycles before its first load.
 
 Status crosses back the same way from a main-side transfer register without
 reset. The set is STATUS, REFUSED, TRACES, LAST_REF, LAST_MED and BIST_MAP.
-The main side of both handshakes runs on the ungated clock. After a main
-reset the main side loads the status transfer register from the first cycle,
-with no wait. A ring-side capture that the reset itself triggered must
-therefore end inside the reset, which the minimum length of ``rst_n`` in
-section `Minimum lengths`_ ensures. The ring side's status copy resets to 0
-with a ring reset.
+The main side of both handshakes runs on the ungated clock. The reset
+clears the status request and its synchronized acknowledge alike, so the
+load also waits for a flop that the reset clears and the first edge after
+release sets. The first load after a main reset comes on the fourth ``clk``
+edge after ``rst_n`` rises, and the status transfer register keeps its set
+through the reset, and a ring-side capture that the reset left pending takes the
+complete set that its request carried. A ring read during a main reset
+returns a complete set from before the reset (the last one loaded, or the
+one before it when the reset cut that load's request), and the reset values
+from 12 ``ring_clk`` cycles after ``rst_n`` rises. The ring side's status copy
+resets to 0 with a ring reset.
 
 Bounds follow from the synchronizers. A request passes two flops and is acted
 on at the next edge, within 4 cycles of the receiving clock, so one round of
@@ -642,7 +649,9 @@ toggles, and leaves the transfer register untouched. The main set keeps its
 last captured values until the defaults are transferred after the ring
 side's 8-cycle wait, so traces in flight, and traces accepted meanwhile,
 never see a mixture of old and default values. The first capture after the
-wait is marked fresh and issues no command. With HOLD set, traces in flight
+wait is marked fresh, and its toggles are compared with 0. It therefore
+issues exactly the commands written since the release, and none for the
+reset itself. With HOLD set, traces in flight
 stay held, and traces accepted before the defaults arrive are held too.
 HOLD is 0 in the main set from the first capture after the wait.
 
@@ -677,14 +686,16 @@ reason column lists what the reset must clear and why the length covers it.
        configuration load that this change, or a round already running,
        triggers ends within 4 ``ring_clk`` cycles (160 ns) of the
        assertion. While the reset is held, the main side captures no
-       configuration, and its status transfer register reloads the
-       constant reset status on every edge. The handshakes' main-side
-       flops leave reset on the second ``clk`` edge after ``rst_n`` rises.
-       On the third edge the status request flips and the synchronizers of
-       the ring side's request and acknowledge take their first samples.
-       The fifth edge is the first that can capture configuration or load
-       a changed status. The ring side's work must therefore end before the
-       third edge, which comes at least 22 periods after the assertion.
+       configuration and holds its status transfer register. The
+       handshakes' main-side flops leave reset on the second ``clk`` edge
+       after ``rst_n`` rises. On the third edge the synchronizers of the
+       ring side's request and acknowledge take their first samples, and
+       the status load is enabled. On the fourth edge the status register
+       loads the reset status and its request flips. The fifth edge is the
+       first that can capture configuration. The ring side's work must
+       therefore end before the third edge, so that those first samples see
+       its final request and acknowledge. The third edge comes at least
+       22 periods after the assertion.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The ring node, the registers, the ring-side synchronizers and the ring
