@@ -10,6 +10,7 @@
     "rtl/cmc_in.sv",
     "rtl/cmc_hist.sv",
     "rtl/cmc_median.sv",
+    "rtl/cmc_add.sv",
     "rtl/cmc_subtract.sv",
     "rtl/cmc_norm.sv",
     "rtl/cmc_trace_buf.sv",

@@ -21,10 +21,10 @@ synth -run :fine
 # Kept hierarchy
 # The lane units, histograms and the gains unit stay modules, so that their
 # cells carry their instance path into placement regions and timing reports.
-# The parts of the gains unit's carry-select subtraction stay apart too,
+# The parts of the gains unit's carry-select sums stay apart too,
 # because logic optimization of the flat unit folded the pair back into one
 # ripple (1.0 ns longer at slow).
-foreach unit {cmc_lane cmc_trace_buf cmc_tap_bank cmc_hist cmc_norm cmc_subtract} {
+foreach unit {cmc_lane cmc_trace_buf cmc_tap_bank cmc_hist cmc_norm cmc_add cmc_subtract} {
   setattr -mod -set keep_hierarchy 1 *${unit}*
 }
 # Histogram collar registers kept apart

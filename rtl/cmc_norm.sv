@@ -37,6 +37,10 @@ module cmc_norm (
   logic [31:0] product;
 
   logic [31:0] power;
+  logic [31:0] power_base;
+  logic [15:0] power_low;
+  logic        power_carry;
+  logic [15:0] power_high[2];
   logic [48:0] scaled_ref;
   logic [48:0] scaled_med;
   logic        ref_larger;
@@ -134,11 +138,32 @@ module cmc_norm (
   end
 
   // Power
+  // The sum is formed as a carry-select pair, like the dividing step's
+  // subtraction: as one ripple of 32 bits behind the step select it missed
+  // 8.333 ns at slow after global route.
+  assign power_base = step[3] ? 32'(delta_value) : power;
+
+  cmc_add #(.WIDTH(16)) u_power_low (
+    .augend    (power_base[15:0]),
+    .addend    (product[15:0]),
+    .carry_in  (1'b0),
+    .sum       (power_low),
+    .carry_out (power_carry)
+  );
+
+  for (genvar carry = 0; carry < 2; carry++) begin : g_power_high
+    cmc_add #(.WIDTH(16)) u_add (
+      .augend    (power_base[31:16]),
+      .addend    (product[31:16]),
+      .carry_in  (carry[0]),
+      .sum       (power_high[carry]),
+      .carry_out ()
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (step[3])
-      power <= 32'(delta_value) + product;
-    else if (step[4])
-      power <= power + product;
+    if (step[3] | step[4])
+      power <= {power_high[power_carry], power_low};
   end
 
   // Shift search

@@ -11,7 +11,7 @@ SRAM_VIEWS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 BENCH_RTL      := rtl/cmc_pkg.sv rtl/cmc_sync.sv rtl/cmc_reset_sync.sv rtl/cmc_clock_gate.sv \
                   rtl/cmc_sram_1p.sv rtl/cmc_sram_2p.sv rtl/cmc_in.sv rtl/cmc_hist.sv \
-                  rtl/cmc_median.sv rtl/cmc_subtract.sv rtl/cmc_norm.sv rtl/cmc_trace_buf.sv rtl/cmc_tap_bank.sv \
+                  rtl/cmc_median.sv rtl/cmc_add.sv rtl/cmc_subtract.sv rtl/cmc_norm.sv rtl/cmc_trace_buf.sv rtl/cmc_tap_bank.sv \
                   rtl/cmc_lane.sv rtl/cmc_out.sv rtl/cmc_ctrl.sv rtl/cmc_ring.sv rtl/cmc_regs.sv \
                   rtl/cmc_cdc.sv rtl/cmc_bist_collar.sv rtl/cmc_bist.sv rtl/cmc.sv
 BENCH_MACROS   := $(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
