@@ -108,19 +108,3 @@ if {$captured == 0} {
   utl::error FLW 906 "no read capture register found at a macro pin"
 }
 utl::info FLW 907 "read capture registers moved to their macro pins: $captured, pins left alone: $skipped"
-
-# =============================================================================
-# Gains unit spread
-# =============================================================================
-
-# The cells moved into the channel land on top of the unit's cells already
-# there. Legalized edge to edge, the channel then routed with detours of up
-# to 0.75 pF on nets of a few pins, and -1.9 ns at 8.0 ns (run 26). The unit
-# is legalized here with two sites of padding on each side of every cell,
-# which spreads it along the channel, and the padding is then taken off, so
-# that later legalization and improvement see ordinary cells.
-set padded [get_cells -hierarchical u_norm/*]
-set_placement_padding -instances $padded -left 2 -right 2
-detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
-utl::info FLW 908 "u_norm: [llength $padded] cells legalized with 2 sites of padding on each side"
