@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 FLOW_HOME   ?= /opt/orfs/flow
-NUM_CORES   = 8
+NUM_CORES   = 7
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD  := $(PROJECT_DIR)/build/flow
 RESULTS     := $(FLOW_BUILD)/results/ihp-sg13g2/cmc/base

@@ -22,6 +22,10 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 export SDC_FILE       = $(PROJECT_DIR)/constraints/cmc.sdc
 export CMC_SDC        = $(SDC_FILE)
 
+# The layout is built at the 120 MHz grade's period, and the 125 MHz grade
+# is timed on the same database at 8.0 ns
+export CLK_PERIOD     = 8.333
+
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
@@ -47,7 +51,7 @@ export DONT_USE_CELLS
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8000
+export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS     = 1
 
 # =============================================================================

@@ -15,16 +15,16 @@ global_connect
 # twice on one path, 4 ns of a 8.3 ns cycle at slow (run 10). A placement
 # region would keep the unit together, but the global placer counts the
 # macros' area against any region and diverges (GPL-0305). Cells of the
-# unit below the macros' top edge are therefore moved into the channel
-# above them, in the same order, and legalized with the rest. That includes
-# cells beside the macros: at 8.0 ns the placer left up to 1,600 of them in
-# a column past the macros' east end, from the south channel to the north
-# one, and nets that wound between the two made -1.70 ns at global route.
+# unit below the macros' top edge, inside their span, are therefore moved
+# into the channel above them, in the same order, and legalized with the
+# rest. Moving the cells beside the macros too packed the channel, and its
+# detours made -1.9 ns after routing (run 26).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round(10 * $dbu)}]
 
 set hist_lx {}
+set hist_ux {}
 set hist_uy {}
 set north_ly {}
 foreach inst [$block getInsts] {
@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {$master eq "RM_IHPSG13_2P_512x16_c2_bm_bist"} {
     lappend hist_lx [$box xMin]
+    lappend hist_ux [$box xMax]
     lappend hist_uy [$box yMax]
   } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist" && [$inst getOrient] eq "R0"} {
     lappend north_ly [$box yMin]
@@ -40,6 +41,8 @@ foreach inst [$block getInsts] {
 if {[llength $hist_lx] != 2 || [llength $north_ly] == 0} {
   utl::error FLW 903 "histogram macros or north row not found"
 }
+set span_lx   [tcl::mathfunc::min {*}$hist_lx]
+set span_ux   [tcl::mathfunc::max {*}$hist_ux]
 set hist_top  [tcl::mathfunc::max {*}$hist_uy]
 set bottom    [expr {[[$block getCoreArea] yMin]}]
 set channel_ly [expr {$hist_top + $halo}]
@@ -53,7 +56,8 @@ foreach inst [$block getInsts] {
   if {![string match u_norm/* [$inst getName]]} continue
   incr members
   set box [$inst getBBox]
-  if {[$box yMax] > $hist_top} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMax] > $hist_top || $x < $span_lx || $x > $span_ux} continue
   lassign [$inst getLocation] lx ly
   $inst setLocation $lx [expr {$channel_ly + round(($hist_top - [$box yMax]) * $scale)}]
   incr moved
