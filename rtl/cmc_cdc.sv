@@ -116,15 +116,36 @@ module cmc_cdc (
   end
 
   // Commands are toggles. The first capture after a main reset only records
-  // them, unless it is fresh: a fresh transfer's toggles count from 0, so a
-  // write made after a ring reset acts and the ring reset itself does not.
-  logic init_base;
-  logic clear_base;
-  logic known_base;
+  // them. A fresh transfer's toggles count from 0, their value after a ring
+  // reset, so a write made after the release acts and the ring reset itself
+  // does not.
+  //
+  // A fresh transfer's commands act 8 cycles after its capture, when its
+  // acknowledge has been high for more than a ring_clk period. The ring side
+  // has then seen it and loads the next transfer, so a main reset after the
+  // action cannot bring the same fresh transfer back to act a second time.
+  logic       fresh_take;
+  logic [3:0] fresh_wait;
+  logic       fresh_init;
+  logic       fresh_clear;
+  logic       fresh_act;
 
-  assign init_base  = cfg_fresh_transfer ? 1'b0 : init_seen;
-  assign clear_base = cfg_fresh_transfer ? 1'b0 : clear_seen;
-  assign known_base = cfg_fresh_transfer | seen_first;
+  assign fresh_take = cfg_take & cfg_fresh_transfer;
+  assign fresh_act  = fresh_wait == 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_wait  <= 4'd0;
+      fresh_init  <= 1'b0;
+      fresh_clear <= 1'b0;
+    end else if (fresh_take) begin
+      fresh_wait  <= 4'd8;
+      fresh_init  <= cfg_transfer.init_toggle;
+      fresh_clear <= cfg_transfer.clear_toggle;
+    end else if (fresh_wait != 4'd0) begin
+      fresh_wait  <= fresh_wait - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,8 +157,10 @@ module cmc_cdc (
       clear_request <= 1'b0;
     end else begin
       capture       <= cfg_take;
-      init_request  <= cfg_take & known_base & (cfg_transfer.init_toggle != init_base);
-      clear_request <= cfg_take & known_base & (cfg_transfer.clear_toggle != clear_base);
+      init_request  <= (cfg_take & ~cfg_fresh_transfer & seen_first & (cfg_transfer.init_toggle != init_seen))
+                     | (fresh_act & fresh_init);
+      clear_request <= (cfg_take & ~cfg_fresh_transfer & seen_first & (cfg_transfer.clear_toggle != clear_seen))
+                     | (fresh_act & fresh_clear);
       if (cfg_take) begin
         seen_first <= 1'b1;
         init_seen  <= cfg_transfer.init_toggle;
