@@ -1709,6 +1709,183 @@ module cmc_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Commands and status across resets
+  // ---------------------------------------------------------------------------
+  // A lost INIT shows in the output only while the stored taps differ from
+  // the initial ones
+  function automatic bit taps_moved(input int channels);
+    config_t defaults;
+    defaults = config_default();
+    if (model.mark[0] == 0)
+      return 1'b0;
+    for (int channel = 0; channel < channels; channel++)
+      if (model.w_ref[channel] != shortint'(defaults.w_ref_init)
+          || model.w_med[channel] != shortint'(defaults.w_med_init))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Holds ring_rst_n, and rst_n with it when with_main is set, for 4.5
+  // ring_clk cycles, then writes INIT and STATUS_CLEAR with byte 0 on edge
+  // first_edge after the release. With the main reset, a start-of-trace
+  // refused in the post-reset window gives STATUS_CLEAR a bit and a count.
+  task automatic reset_then_ctrl(input int first_edge, input bit with_main);
+    trace_record record;
+    while (ring_busy)
+      ring_tick();
+    ring_busy = 1'b1;
+    ring_tick();
+    ring_rst_n = 1'b0;
+    if (with_main)
+      rst_n = 1'b0;
+    repeat (4)
+      ring_tick();
+    #(RING_PERIOD_NS / 2.0);
+    ring_rst_n = 1'b1;
+    if (with_main) begin
+      rst_n = 1'b1;
+      model.clear_marks();
+      status_reset();
+      init_pending = 1'b0;
+    end
+
+    fork
+      begin
+        repeat (first_edge - 1)
+          ring_tick();
+        ring_bytes('{8'd0, {1'b1, 7'(ADDR_CTRL)}, 8'h00, 8'h03});
+      end
+      if (with_main) begin
+        wait_cycles(6);
+        send_trace(EXPECT_REFUSE, 0, 0, 1, record);
+      end
+    join
+    if (!init_pending)
+      $fatal(1, "bench: CTRL frame on edge %0d after the release was not committed", first_edge);
+    repeat (30)
+      ring_tick();
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic run_ctrl_after_reset();
+    trace_record record;
+    longint      sampled;
+    logic [15:0] expected_status;
+    int          first_edge;
+    bit          with_main;
+    string       label;
+
+    for (int i = 0; i < 8; i++) begin
+      first_edge = 4 + i % 4;
+      with_main = i >= 4;
+      if (with_main)
+        label = $sformatf("after both resets, CTRL on edge %0d", first_edge);
+      else
+        label = $sformatf("after a ring reset, CTRL on edge %0d", first_edge);
+
+      // Adapted taps, EXTRA, OVERRUN and a refusal
+      write_and_settle(ADDR_CHANNELS, 16'd512);
+      send_next(0, 0, record);
+      drive_beat(1'b0, 16'sd100, -16'sd100, sampled);
+      status_sticky[STATUS_EXTRA] = 1'b1;
+      send_after_gap(100, EXPECT_REFUSE, 0, 0, record);
+      drain();
+      check_status(16'h003F);
+      if (!taps_moved(512))
+        $fatal(1, "bench: stored taps equal the initial taps");
+
+      // INIT and STATUS_CLEAR in the first frame slots
+      reset_then_ctrl(first_edge, with_main);
+      expected_status = status_sticky;
+      expected_status[STATUS_INIT_BUSY] = with_main;
+      check_register(ADDR_STATUS, expected_status, 16'hF3FF, {"STATUS ", label});
+      check_register(ADDR_REFUSED, 16'(status_refused), 16'hFFFF, {"REFUSED ", label});
+      check_register(ADDR_TRACES, 16'(status_traces), 16'hFFFF, {"TRACES ", label});
+
+      // The next trace starts from the initial taps
+      if (with_main)
+        wait_window_end();
+      write_and_settle(ADDR_CHANNELS, 16'd512);
+      send_next(0, 0, record);
+      drain();
+      check_status(16'h003F);
+    end
+  endtask
+
+  // The bench cannot see the status request, so each assertion is placed
+  // from the release before it. A release 2 ns after a ring_clk edge brings
+  // the first request flip before the next edge, and every round then takes
+  // three ring_clk cycles, so the request pattern repeats every 240 ns from
+  // that edge. Sixty steps of 4 ns cover it whole.
+  localparam real STATUS_PATTERN_NS = 6.0 * RING_PERIOD_NS;
+  localparam int  STATUS_STEPS      = 60;
+  localparam real STATUS_STEP_NS    = 4.0;
+  localparam real MAIN_HELD_NS      = 2000.0;
+
+  task automatic run_status_main_reset();
+    trace_record record;
+    longint      sampled;
+    logic [15:0] expected_status;
+    realtime     released;
+    realtime     asserted;
+    string       label;
+
+    write_and_settle(ADDR_CHANNELS, 16'd128);
+    released = 0.0;
+    for (int step = -1; step < STATUS_STEPS; step++) begin
+      label = (step < 0) ? "after power-up" : $sformatf("at step %0d", step);
+
+      // TRACES and EXTRA set, then a quiet status
+      send_trace(EXPECT_ACCEPT, 0, 0, -1, record);
+      drain();
+      drive_beat(1'b0, 16'sd7, -16'sd7, sampled);
+      status_sticky[STATUS_EXTRA] = 1'b1;
+      repeat (16)
+        ring_tick();
+
+      if (step >= 0) begin
+        asserted = released - 2.0 + step * STATUS_STEP_NS;
+        while (asserted < $realtime)
+          asserted += STATUS_PATTERN_NS;
+        #(asserted - $realtime);
+      end
+      asserted = $realtime;
+      rst_n = 1'b0;
+
+      // Reads inside the reset return the set from before it
+      expected_status = status_sticky;
+      for (int read = 0; read < 2; read++) begin
+        check_register(ADDR_TRACES, 16'(status_traces), 16'hFFFF, {"TRACES during a main reset ", label});
+        check_register(ADDR_STATUS, expected_status, 16'hF3FF, {"STATUS during a main reset ", label});
+      end
+
+      #(asserted + MAIN_HELD_NS - $realtime);
+      ring_tick();
+      #1;
+      rst_n = 1'b1;
+      released = $realtime;
+      model.clear_marks();
+      status_reset();
+      init_pending = 1'b0;
+
+      // Reset values past the 12-cycle bound. Byte 1 of the first read comes
+      // on the 13th ring_clk edge after the release, the first edge more than
+      // 12 cycles after the synchronizer lets the main domain go.
+      repeat (10)
+        ring_tick();
+      expected_status = '0;
+      expected_status[STATUS_INIT_BUSY] = 1'b1;
+      check_register(ADDR_TRACES, 16'h0000, 16'hFFFF, {"TRACES after a main reset ", label});
+      check_register(ADDR_STATUS, expected_status, 16'hF3FF, {"STATUS after a main reset ", label});
+      wait_window_end();
+    end
+
+    send_trace(EXPECT_ACCEPT, 0, 0, -1, record);
+    drain();
+    check_status(16'h003F);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   string test_name;
@@ -1739,6 +1916,8 @@ module cmc_tb #(
       "one_lane":     run_one_lane();
       "hold":         run_hold();
       "hold_window":  run_hold_window();
+      "ctrl_after_reset":  run_ctrl_after_reset();
+      "status_main_reset": run_status_main_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
