@@ -117,35 +117,25 @@ module cmc_cdc (
 
   // Commands are toggles. The first capture after a main reset only records
   // them. A fresh transfer's toggles count from 0, their value after a ring
-  // reset, so a write made after the release acts and the ring reset itself
+  // reset, so a write made after the ring reset acts and the reset itself
   // does not.
   //
-  // A fresh transfer's commands act 8 cycles after its capture, when its
-  // acknowledge has been high for more than a ring_clk period. The ring side
-  // has then seen it and loads the next transfer, so a main reset after the
-  // action cannot bring the same fresh transfer back to act a second time.
-  logic       fresh_take;
-  logic [3:0] fresh_wait;
-  logic       fresh_init;
-  logic       fresh_clear;
-  logic       fresh_act;
-
-  assign fresh_take = cfg_take & cfg_fresh_transfer;
-  assign fresh_act  = fresh_wait == 4'd1;
+  // A main reset right after the capture of a fresh transfer can cut the
+  // acknowledge before the ring side sees it, and the main side then captures
+  // the same transfer again on the fifth edge after release. A fresh transfer
+  // captured in the first 16 cycles after release therefore only records its
+  // toggles too, like any first capture after a main reset.
+  logic [3:0] settle;
+  logic       settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fresh_wait  <= 4'd0;
-      fresh_init  <= 1'b0;
-      fresh_clear <= 1'b0;
-    end else if (fresh_take) begin
-      fresh_wait  <= 4'd8;
-      fresh_init  <= cfg_transfer.init_toggle;
-      fresh_clear <= cfg_transfer.clear_toggle;
-    end else if (fresh_wait != 4'd0) begin
-      fresh_wait  <= fresh_wait - 4'd1;
-    end
+    if (!rst_n)
+      settle <= 4'd0;
+    else if (!settled)
+      settle <= settle + 4'd1;
   end
+
+  assign settled = settle == 4'd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,10 +147,13 @@ module cmc_cdc (
       clear_request <= 1'b0;
     end else begin
       capture       <= cfg_take;
-      init_request  <= (cfg_take & ~cfg_fresh_transfer & seen_first & (cfg_transfer.init_toggle != init_seen))
-                     | (fresh_act & fresh_init);
-      clear_request <= (cfg_take & ~cfg_fresh_transfer & seen_first & (cfg_transfer.clear_toggle != clear_seen))
-                     | (fresh_act & fresh_clear);
+      if (cfg_fresh_transfer) begin
+        init_request  <= cfg_take & settled & cfg_transfer.init_toggle;
+        clear_request <= cfg_take & settled & cfg_transfer.clear_toggle;
+      end else begin
+        init_request  <= cfg_take & seen_first & (cfg_transfer.init_toggle != init_seen);
+        clear_request <= cfg_take & seen_first & (cfg_transfer.clear_toggle != clear_seen);
+      end
       if (cfg_take) begin
         seen_first <= 1'b1;
         init_seen  <= cfg_transfer.init_toggle;
