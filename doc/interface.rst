@@ -581,15 +581,19 @@ are not visible at the ports apart from the values checked by the model.
    * - CTRL write in the first frame after a ring reset, or after both
        resets
      - The command acts as at any other time, because the fresh transfer's
-       toggles count from 0.
+       toggles count from 0. After both resets this holds when ``rst_n``
+       rises no later than ``ring_rst_n``.
+   * - CTRL write while ``rst_n`` is low, or one whose transfer a main
+       reset interrupts
+     - Lost. The first capture after a main reset only records the toggles,
+       and so does a fresh transfer captured before the 18th ``clk`` edge
+       after ``rst_n`` rises.
    * - main reset within one ``ring_clk`` cycle after the main side captured
        the first transfer after a ring reset
-     - The ring side can miss that capture's acknowledge, and the main side
-       then captures the same fresh transfer again after release, so a
-       command that it carries acts a second time. A second INIT has no
-       effect, because the reset clears every tap mark. A second
-       STATUS_CLEAR clears OVERRUN and REFUSED of a start-of-trace refused
-       in the first cycles after release.
+     - The command acts once, before the reset. The ring side can miss the
+       capture's acknowledge, and the main side then captures the same
+       transfer again on the fifth ``clk`` edge after release, which only
+       records its toggles.
    * - ring reset during a configuration transfer
      - The main side captures either the complete old set or the next
        complete set, never a mixture, because the transfer register has no

@@ -476,17 +476,24 @@ Writing CTRL.INIT flips init_toggle and writing CTRL.STATUS_CLEAR flips
 clear_toggle. When a captured toggle differs from the last one seen, the main
 side sets init_pending or clears the sticky status bits and REFUSED. Two
 writes of one CTRL bit that fall into one transfer cancel each other. After a
-main reset the first capture only records the toggles, unless it is fresh,
-so a main reset never issues a command.
+main reset the first capture only records the toggles, so a main reset never
+issues a command, and a write made while ``rst_n`` is low is lost.
 
 Both toggles return to 0 with the other ring registers, while the main side
 keeps its last seen values through a ring reset. The ring side therefore
 marks the first transfer after a ring reset as fresh, and the main side
 compares a fresh transfer's toggles with 0 instead of its last seen values.
 A ring reset alone then issues no command, and a CTRL write made after the
-release acts, also when its frame ends before the first transfer. This
-holds after both resets too, since their first capture is fresh. After a
+release acts, also when its frame ends before the first transfer. After a
 ring reset the ring side waits 8 ``ring_clk`` cycles before its first load.
+A fresh transfer that the main side captures before the 18th ``clk`` edge
+after ``rst_n`` rises only records its toggles. A main reset just after the
+capture of a fresh transfer can cut the acknowledge before the ring side
+sees it, and the main side then captures the same transfer again on the
+fifth edge after release, so this keeps its commands from acting twice.
+After both resets the fresh capture comes after the ring side's wait, so a
+write made after the release acts when ``rst_n`` rises no later than
+``ring_rst_n``.
 
 Status crosses back the same way from a main-side transfer register without
 reset. The set is STATUS, REFUSED, TRACES, LAST_REF, LAST_MED and BIST_MAP.

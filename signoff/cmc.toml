@@ -20,3 +20,11 @@ sdc  = ["constraints/cmc.sdc"]
 name = "bist"
 sdc  = ["constraints/cmc.sdc"]
 vars = { CLK_PERIOD = "8.333" }
+
+# Bench runs beyond the design file's twelve, for coverage and mutants: CTRL
+# writes in the first frame after a reset, and status reads during main
+# resets
+[[extra_bench]]
+top      = "cmc_tb"
+files    = ["model/cmc_model.sv", "tb/cmc_tb.sv"]
+plusargs = ["+test=ctrl_after_reset +seed=15", "+test=status_main_reset +seed=16"]
