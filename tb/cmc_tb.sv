@@ -1885,6 +1885,144 @@ module cmc_tb #(
     check_status(16'h003F);
   endtask
 
+  // A main reset right after the main side captures the first transfer after
+  // a ring reset can cut its acknowledge, and the main side then captures that
+  // fresh transfer again on the fifth edge after release. Its commands must
+  // not act then. The assertion is placed from the ring side's first load on
+  // the 11th ring_clk edge after ring_rst_n rises, and the capture is due on
+  // the third clk edge after that load.
+  localparam int          FRESH_STEPS     = 60;
+  localparam real         FRESH_FIRST_NS  = -40.0;
+  localparam real         FRESH_STEP_NS   = 2.8;
+  localparam int          FRESH_LOAD_EDGE = 11;
+  localparam int          FRESH_HELD      = 30;
+  localparam int          FRESH_READ_WAIT = 30;
+  localparam int          WINDOW_EDGES    = 263;
+  localparam logic [15:0] FRESH_CHANNELS  = 16'd256;
+
+  bit fresh_released = 1'b0;
+
+  task automatic fresh_main_reset_step(input int step, inout int cut_steps);
+    trace_record refused;
+    trace_record accepted;
+    real         offset;
+    realtime     asserted;
+    realtime     capture_edge;
+    realtime     acknowledge_sample;
+    longint      released;
+    logic [15:0] expected_status;
+    string       label;
+
+    offset = FRESH_FIRST_NS + step * FRESH_STEP_NS;
+    label = $sformatf("at step %0d, %0.1f ns from the fresh load", step, offset);
+    fresh_released = 1'b0;
+
+    while (ring_busy)
+      ring_tick();
+    ring_busy = 1'b1;
+    fork
+
+      // Ring reset, INIT and STATUS_CLEAR in the first frame slots, CHANNELS behind
+      begin
+        ring_tick();
+        ring_rst_n = 1'b0;
+        repeat (4)
+          ring_tick();
+        ring_rst_n = 1'b1;
+        repeat (3)
+          ring_tick();
+        ring_bytes('{8'd0, {1'b1, 7'(ADDR_CTRL)}, 8'h00, 8'h03,
+                     8'd0, {1'b1, 7'(ADDR_CHANNELS)}, FRESH_CHANNELS[15:8], FRESH_CHANNELS[7:0]});
+        if (!init_pending)
+          $fatal(1, "bench: CTRL frame after the ring reset was not committed");
+        repeat (4)
+          ring_tick();
+        ring_busy = 1'b0;
+
+        // Status inside the post-reset window
+        wait (fresh_released);
+        repeat (FRESH_READ_WAIT)
+          ring_tick();
+        expected_status = '0;
+        expected_status[STATUS_OVERRUN]   = 1'b1;
+        expected_status[STATUS_INIT_BUSY] = 1'b1;
+        check_register(ADDR_STATUS, expected_status, 16'hF3FF, {"STATUS after a main reset ", label});
+        check_register(ADDR_REFUSED, 16'd1, 16'hFFFF, {"REFUSED after a main reset ", label});
+      end
+
+      // Main reset, then start-of-trace on the third edge and at the window end
+      begin
+        @(posedge ring_rst_n);
+        repeat (FRESH_LOAD_EDGE - 1)
+          @(posedge ring_clk);
+        #(RING_PERIOD_NS + offset);
+        asserted = $realtime;
+        rst_n = 1'b0;
+        repeat (FRESH_HELD)
+          @(posedge clk);
+        tick();
+        rst_n = 1'b1;
+        released = cycle;
+        model.clear_marks();
+        status_reset();
+        init_pending = 1'b0;
+        fresh_released = 1'b1;
+
+        wait_cycles(2);
+        send_trace(EXPECT_REFUSE, 0, 0, 1, refused);
+        if (refused.sot_cycle != released + 2)
+          $fatal(1, "bench: start-of-trace on edge %0d after the release, expected 3",
+                 refused.sot_cycle - released + 1);
+        wait_until_cycle(released + WINDOW_EDGES - 1);
+        send_trace(EXPECT_REFUSE, 0, 0, 1, refused);
+        send_trace(EXPECT_ACCEPT, 0, 0, -1, accepted);
+        if (accepted.sot_cycle != released + WINDOW_EDGES)
+          $fatal(1, "bench: start-of-trace on edge %0d after the release, expected %0d",
+                 accepted.sot_cycle - released + 1, WINDOW_EDGES + 1);
+      end
+
+      // Due capture, and the ring_clk edge that first samples its acknowledge
+      begin
+        @(posedge ring_rst_n);
+        repeat (FRESH_LOAD_EDGE)
+          @(posedge ring_clk);
+        repeat (3)
+          @(posedge clk);
+        capture_edge = $realtime;
+        @(posedge ring_clk);
+        acknowledge_sample = $realtime;
+      end
+    join
+    if (asserted > capture_edge && asserted < acknowledge_sample)
+      cut_steps++;
+
+    // The trace from the 264th edge starts from the initial taps
+    drain();
+    check_status(16'h003F);
+  endtask
+
+  task automatic run_fresh_main_reset();
+    trace_record record;
+    int          cut_steps;
+
+    // Adapted taps, so that each trace after a reset shows the cleared marks
+    write_and_settle(ADDR_CHANNELS, FRESH_CHANNELS);
+    send_trace(EXPECT_ACCEPT, 0, 0, -1, record);
+    drain();
+
+    cut_steps = 0;
+    for (int step = 0; step < FRESH_STEPS; step++) begin
+      if (!taps_moved(int'(FRESH_CHANNELS)))
+        $fatal(1, "bench: stored taps equal the initial taps before step %0d", step);
+      fresh_main_reset_step(step, cut_steps);
+    end
+
+    $display("main reset between the fresh capture and the next ring_clk edge in %0d of %0d steps",
+             cut_steps, FRESH_STEPS);
+    if (cut_steps < 3)
+      fail($sformatf("only %0d steps between the fresh capture and the next ring_clk edge", cut_steps));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -1918,6 +2056,7 @@ module cmc_tb #(
       "hold_window":  run_hold_window();
       "ctrl_after_reset":  run_ctrl_after_reset();
       "status_main_reset": run_status_main_reset();
+      "fresh_main_reset":  run_fresh_main_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
