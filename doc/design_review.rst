@@ -201,11 +201,10 @@ in brief, with the design's answer and the run that covers it.
        was never written.
      - The set is sent from a transfer register without reset, and after a
        ring reset the ring side waits 8 ``ring_clk`` cycles before reloading
-       it. The status set is also sent from a register without reset. The
-       main side reloads it at once after a main reset, so the minimum
-       ``rst_n`` of 20 ``clk`` cycles outlasts any ring-side capture that the
-       reset triggers.
-     - ``test=ring_traffic``, ``test=resets``
+       it. The status set is also sent from a register without reset, which
+       the main side holds through a main reset and reloads on the fourth
+       ``clk`` edge after ``rst_n`` rises.
+     - ``test=ring_traffic``, ``test=resets``, ``test=status_main_reset``
    * - 4
      - In an idle block with every region asleep, beats without a
        start-of-trace set EXTRA, but the status transfer and the ``bist_en``
@@ -234,8 +233,8 @@ in brief, with the design's answer and the run that covers it.
 Cases in the built design
 -------------------------
 
-Two cases were found when the documents were checked against the built RTL.
-The table below gives them in the same form.
+The cases below were found when the documents were checked against the
+built RTL, and are given in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -251,16 +250,40 @@ The table below gives them in the same form.
        after the reset acts as INIT, so the next trace starts from the
        initial taps. STATUS_CLEAR behaves the same way.
      - The ring side marks the first transfer after a ring reset as fresh,
-       and the main side only records the toggles of a fresh transfer.
+       and the main side compares a fresh transfer's toggles with 0, their
+       value after the reset, so a ring reset issues nothing and a write
+       made after it acts.
      - ``test=ring_traffic``, a ring reset after one INIT and one
-       STATUS_CLEAR write
+       STATUS_CLEAR write; ``test=ctrl_after_reset``
    * - 8
      - After a main reset the main side reloads the status transfer register
        at once. A 4-cycle reset ends before a ring-side capture that the
        reset triggered, which can then sample the register while it changes.
      - The minimum ``rst_n`` is 20 ``clk`` cycles (167 ns), which outlasts
-       that capture (160 ns).
-     - ``test=resets``, every main reset at the 20-cycle minimum
+       that capture (160 ns). The register's load also waits for a flop that
+       the reset clears, so the register holds through the reset.
+     - ``test=resets``, every main reset at the 20-cycle minimum;
+       ``test=status_main_reset``
+   * - 9
+     - A CTRL write of INIT and STATUS_CLEAR with byte 0 on the fourth
+       ``ring_clk`` edge after a ring reset travels in the fresh transfer,
+       whose toggles the main side only recorded, so both commands were
+       lost and the next trace was corrected from stale taps.
+     - A fresh transfer's toggles are compared with 0 (case 7).
+     - ``test=ctrl_after_reset``, byte 0 on edges 4 to 7, after a ring reset
+       and after both resets
+   * - 10
+     - A main reset in the ``ring_clk`` cycle after the main side captured a
+       fresh transfer cuts the acknowledge before the ring side sees it.
+       The same transfer is captured again on the fifth ``clk`` edge after
+       release, and with case 9's answer its STATUS_CLEAR acted a second
+       time, clearing OVERRUN and REFUSED of a start-of-trace refused on the
+       third edge.
+     - A fresh transfer captured before the 18th ``clk`` edge after
+       ``rst_n`` rises only records its toggles, like any first capture
+       after a main reset.
+     - ``test=fresh_main_reset``, 60 main resets swept from 40 ns before to
+       125 ns after the ring side's first load
 
 ------------------------------------
 Review of the release 1.1 clock plan
