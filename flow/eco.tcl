@@ -710,6 +710,13 @@ proc write_result {} {
   remove_fillers
 }
 
+# Each round's edits are judged on estimated wires, and a round can come out
+# worse once routed: in run 27 the third round's edits took the extracted
+# setup slack from -0.207 to -2.411 ns. When the rounds end with a miss, the
+# written round whose extraction reads the best slack is kept.
+set best_round 0
+set best_score 0.0
+
 for {set round 1} {1} {incr round} {
   if {$round > 1} {
     write_result
@@ -727,6 +734,13 @@ for {set round 1} {1} {incr round} {
   report_state "round $round extracted"
 
   set found [misses]
+  set score [expr {min([sta::worst_slack -max], [sta::worst_slack -min])}]
+  if {$round > 1 && ($best_round == 0 || $score > $best_score)} {
+    set best_round $round
+    set best_score $score
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_best.odb
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill_best.sdc
+  }
   if {[llength $found] == 0} {
     utl::info FLW 972 "round $round: no miss on the extraction, [expr {$round - 1}] rounds of repair"
     break
@@ -970,6 +984,13 @@ for {set round 1} {1} {incr round} {
 # A stop in the first round leaves the routed database as it was read
 if {$round == 1} {
   write_result
+}
+
+if {[llength $found] > 0 && $best_round > 0 && $best_score > $score} {
+  file copy -force $::env(RESULTS_DIR)/6_1_fill_best.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_1_fill_best.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  utl::info FLW 990 [format "round %d's result kept: worst slack %.3f ns against %.3f ns in round %d" \
+                       $best_round $best_score $score $round]
 }
 
 set cells_after 0
