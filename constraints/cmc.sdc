@@ -22,7 +22,8 @@ if {$mode ni {func shift bist merged}} {
 # =============================================================================
 
 # Speed grade: clk in func and bist runs at 8.0 ns (125 MHz) unless
-# CLK_PERIOD gives the 120 MHz grade's 8.333 ns. The layout is built at 8.0 ns.
+# CLK_PERIOD gives the 120 MHz grade's 8.333 ns. The flow builds the layout
+# at 8.333 ns.
 set grade_period 8.0
 if {[info exists ::CLK_PERIOD]} {
   set grade_period $::CLK_PERIOD
