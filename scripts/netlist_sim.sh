@@ -26,8 +26,9 @@ mkdir -p "$work"
 yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || { cat "$work/cells.log" >&2; exit 1; }
 
-# Build, with any options in SIM_FLAGS
-timeout 1200 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+# Build, with any options in SIM_FLAGS. The saif build of the power script
+# took over 20 minutes beside the two sign-off runs of make signoff (run 31).
+timeout 3600 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --timescale 1ns/1ps -DFUNCTIONAL ${SIM_FLAGS:-} --top-module "$top" -Mdir "$work/obj" -o "V$top" "$@" \
   "$work/cells.v" "$scripts/sg13g2_slgcp_1.v" \
   "$views/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$views/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
