@@ -37,14 +37,16 @@ LEF and the block's place stay as they are. The netlist, GDS, parasitics
 and timing views are new, and the chip's fill must be redone over the
 block. The figures of that section come from run 24.
 
-Release 1.4 will add a 125 MHz speed grade as a new layout of the whole
-block, built at 8.0 ns and signed off at both grades (section `Speed
-grades`_). Every mask will change. The function, ports, registers,
-latency, outline and port budgets stay those of release 1.3. Release 1.4
-is not signed off yet: its layout misses timing at both grades, and no
-view of it is handed over. Release 1.3 is the release to integrate. Unless
-a table names run 24, the figures of these notes are release 1.2's, from
-run 22.
+Release 1.4 is a new layout of the whole block, built at 8.333 ns and
+signed off at 120 MHz on run 31, with the handshake mends of section
+`Resets`_ and a 125 MHz grade timed on the same database (section `Speed
+grades`_). Every mask changes. The ports, registers, latency, outline and
+port budgets stay those of release 1.3, and the function too, apart from
+the CTRL writes and status reads around resets that the interface now
+specifies. The 125 MHz grade is not signed off: 34 endpoints miss setup at
+8.0 ns by up to 0.202 ns. Release 1.4 is the release to integrate at
+120 MHz. Unless a table names run 24 or run 31, the figures of these notes
+are release 1.2's, from run 22.
 
 The figures of these notes come from run 22, the closing run of release 1.2,
 a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean clone of
@@ -1026,7 +1028,9 @@ The power-up order is as follows.
    running.
 #. Release the resets in either order.
 #. Keep ``ring_in_valid`` low for at least one ``ring_clk`` cycle after
-   ``ring_rst_n`` rises, then write the configuration over the ring.
+   ``ring_rst_n`` rises, then write the configuration over the ring. A
+   CTRL write acts when ``rst_n`` rose no later than ``ring_rst_n``, and
+   is lost when made while ``rst_n`` is still low.
 #. Send the first trace once STATUS reads INIT_BUSY 0 in a read made at
    least 12 ``ring_clk`` cycles after the later of the two resets rises.
 
@@ -1590,13 +1594,13 @@ later change.
 Speed grades
 ------------
 
-From release 1.4 the block is delivered in two speed grades of one
-layout, built at 8.0 ns and signed off twice on the same final database:
-as ``cmc`` with ``clk`` at 8.333 ns (120 MHz, for a 240 MS/s ADC) and as
-``cmc_125mhz`` with ``clk`` at 8.0 ns (125 MHz, for a 250 MS/s ADC). This
-section describes how the chip uses the two grades. Release 1.4 is not
-signed off yet (runs 25 and 26 missed timing), so until it is, release 1.3
-at 120 MHz is the only grade to integrate.
+From release 1.4 the block has two speed grades of one layout, built at
+8.333 ns and signed off twice on the same final database: as ``cmc`` with
+``clk`` at 8.333 ns (120 MHz, for a 240 MS/s ADC) and as ``cmc_125mhz``
+with ``clk`` at 8.0 ns (125 MHz, for a 250 MS/s ADC). This section
+describes how the chip uses the two grades. Only the 120 MHz grade is
+signed off (run 31). The 125 MHz grade misses setup at slow by up to
+0.202 ns and must not be used until a later release closes it.
 The grade is the chip's choice of ``clk`` period in its functional and
 memory-test modes. Nothing in the block is configured for it, and its
 cycle behaviour is the same at both. Scan shift and ``ring_clk`` stay at

@@ -1558,7 +1558,19 @@ subtraction as a carry-select pair in three instances of the new module
 ``cmc_subtract``. Its reason is the step's path on release 1.3's layout
 timed at 8.0 ns, -0.190 ns at slow. The step keeps its cycle, and a Yosys
 equivalence check of the new ``cmc_norm`` against release 1.3's proves all
-785 of its equivalence points.
+785 of its equivalence points. The power accumulator's sum is split the same
+way in three instances of ``cmc_add``, for its path of -0.313 ns at
+8.333 ns after routing (run 27), and a Yosys equivalence check against the
+unit before proves all 1,329 points.
+
+Release 1.4 also mends the handshakes of ``cmc_cdc`` (section
+`Crossings`_). A CTRL write in the first frame after a ring reset was lost,
+because the main side only recorded the toggles of the fresh transfer that
+carried it, and a main reset reloaded the status transfer register on
+every edge while a ring-side capture of it could be pending. The bench runs
+``test=ctrl_after_reset``, ``test=status_main_reset`` and
+``test=fresh_main_reset`` fail on the RTL before each mend and pass on it
+(runs/r27_handshake_mend.rst).
 
 -------------------------------
 Spare cells and metal-only ECOs
@@ -1790,9 +1802,9 @@ routing on Metal1 to Metal5 and the vias between them may change, with the
 grid's straps and vias untouched. Release 1.3 (section `Tap hold`_) is the
 first such change, and the procedure below is the one that it ran. Its
 scripts (eco/eco.mk, eco/hold.tcl, eco/paths.tcl, eco/base.md5 and
-scripts/gds_compare.py with its cases) stay in release 1.3's commit
-9b282f9 and are not part of release 1.4's tree, whose layout is built
-afresh. A metal-only change of release 1.4 follows the same steps on its
+scripts/gds_compare.py with its cases) stay in the tree outside the build,
+and run at release 1.3's commit 9b282f9. Release 1.4's layout is built
+afresh and does not use them. A metal-only change of release 1.4 follows the same steps on its
 own base, with copies of those scripts pointed at release 1.4's commit and
 checksums:
 
@@ -1873,9 +1885,12 @@ Speed grades
 
 The block has two speed grades. Interrogators with a 240 MS/s ADC run the
 demodulator at 120 MHz, and those with a 250 MS/s ADC at 125 MHz, each at
-half the ADC clock. One layout serves both. It is built at an 8.0 ns
-``clk`` period and signed off twice on the same final database, once for
-each grade. The 120 MHz grade moves to this layout at its next tape-out,
+half the ADC clock. One layout serves both. It is built at the 120 MHz
+grade's 8.333 ns ``clk`` period and signed off twice on the same final
+database, once for each grade. Three builds at 8.0 ns missed at global
+route or after routing, because the gains unit's channel above the
+histogram macros could not hold the unit's cells and routes (runs 26 to
+29). The 120 MHz grade moves to this layout at its next tape-out,
 and every mask changes for both grades. Release 1.3 stays the metal-only
 revision for chips built on release 1.2's base layers, and the procedure of
 section `Metal-only ECO procedure`_ applies to the new layout as well.
@@ -2155,7 +2170,7 @@ four classes of path at slow. The table below gives the worst of each.
      - sizing and placement
    * - power accumulator of ``cmc_norm``, ``step[3]`` to ``power[31]``
      - -0.143 ns
-     - sizing and placement
+     - carry-select sum
    * - shared multiplier of ``cmc_norm``, ``operand_x[2]`` to
        ``partial_low[23]``
      - -0.014 ns
@@ -2169,10 +2184,12 @@ three parts is an instance of ``cmc_subtract`` that synthesis keeps as a
 module of its own, because logic optimization of the flat unit folded the
 pair back into one ripple, 0.3 ns slower than before. Synthesized alone at
 8.0 ns with zero wire load, the step's worst path at slow takes 4.54 ns,
-against 5.47 ns before. The other three classes are left to sizing and
-placement at 8.0 ns: the lane path's first stage was a flop driving six
-loads with its smallest drive, and the gains unit's paths were placed and
-repaired for 8.333 ns.
+against 5.47 ns before. The power accumulator's 32-bit sum is split the
+same way at bit 16, in three instances of ``cmc_add``, because its carry
+rippled through 54 ``sg13g2_nand3_1`` stages behind the step select and
+missed 8.333 ns by 0.313 ns after routing (run 27). The other two classes
+are left to sizing and placement: the lane path's first stage was a flop
+driving six loads with its smallest drive.
 
 -------
 Release
