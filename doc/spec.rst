@@ -2245,8 +2245,16 @@ the sign-off command on the same build, at commit e4328a0, which adds run
 24's record, ended ``SIGNOFF PASS cmc: 31 passed``. Run 24's record in
 runs/ gives the lines and what was left unchecked.
 
-Release 1.4, the 125 MHz grade of section `Speed grades`_, is not
-released. Its first two builds, runs 25 and 26, routed with setup misses
-of up to 1.9 ns at 8.0 ns in the gains unit's congested channel above the
-histogram macros, and neither was signed off. Their record in runs/ gives
-the figures and the cause.
+Release 1.4 is a new full-layer layout with the handshake mends of
+section `Crossings`_, the carry-select sums of section `Short paths at
+8.0 ns`_ and the 125 MHz grade of section `Speed grades`_. Runs 25 to 29
+tried to build it at 8.0 ns and missed, so it is built at 8.333 ns. Run 31
+built it from a clean clone with ``make signoff SIGNOFF_ARGS=--record`` at
+7 threads and ended ``SIGNOFF PASS cmc: 29 passed`` and ``SIGNOFF OPEN
+cmc_125mhz (not signed off): 28 passed; open: slack``, with every one of
+the project's eleven checks passing. Setup slack is +0.131 ns at
+8.333 ns and -0.202 ns at 8.0 ns at slow, hold slack +0.072 ns at fast,
+and block power at full load 41.22 mW at 120 MHz and 42.85 mW at 125 MHz
+(sign-off's figures with the SRAMs). The 125 MHz grade is not signed off,
+and its two setup items stand in signoff/pending. The record of runs 27 to
+31 in runs/ gives the lines and what was left unchecked.

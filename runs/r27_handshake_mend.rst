@@ -174,9 +174,42 @@ and ``bist`` alike. The worst runs in lane 1, from
 estimate's class of release 1.3 (-0.171 ns there). The two items stand in
 signoff/pending with that figure.
 
-SIGNOFF_PLACEHOLDER
+The second pair of sign-off runs ended::
+
+    SIGNOFF PASS cmc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN cmc_125mhz (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+and every one of the project's eleven checks passed, among them::
+
+    PASS power_ratio clk 8.333 ns, standard cells idle 2.0019 mW (5.0%), quarter 11.8073 mW (29.5%), full 39.9330 mW; limits 15% and 40%
+    PASS power_ratio clk 8.0 ns, standard cells idle 2.0693 mW (4.9%), quarter 12.2839 mW (29.5%), full 41.5832 mW; limits 15% and 40%
+    PASS gated_flops 4967 of 5037 flops (98.6%) behind clock gates, 90% needed
+    PASS spare_reach 49 groups (0 used by a change), 784 spare cells (784 at insertion), 47764 of 47764 cells within 250 um of a complete group, worst 227.5 um
+
+In the first pair the checks' power script stopped when its netlist build
+passed its 20-minute limit beside both sign-off runs; the limit is now an
+hour. Static IR drop read 0.424% (5.09 mV) at 41.22 mW and 0.441% at
+42.85 mW, against 1.6%; clock-pin slew 96.5 ps; port skew 0.371 ns.
+Mutants: 90.0% and 80.0% caught with the extra bench, 86.7% and 80.0% by
+the design's own bench alone. Seven survivors, each applied by hand and run
+through all twenty-two bench runs with every output port hashed, change no
+port of the two-lane bench; the eighth, a stuck bit of ``cmc_cdc``'s
+settle counter, is caught only by ``test=ctrl_after_reset``.
 
 Not run or not checked
 ----------------------
 
-RUN31_UNCHECKED
+- The sign-off command's release run (``--release``) was not made on
+  run 31's build.
+- ``make drc-extra`` ran on run 31's GDS while the record was written
+  DRCX_RESULT
+- ``make density``, ``make views``, ``make check-views``,
+  ``make spef-drivers`` and ``make hold-power`` were not run on release
+  1.4's layout.
+- Run 30 was stopped in its third repair round, and run 27 in its fifth,
+  once later runs had replaced them.
+- The rst_n margin at 8.0 ns (about 13.8 ns) was measured on release 1.3's
+  layout only.
+- The macro clock leads of run 31 (0.64 to 0.82 ns) were read from the
+  tree stage's log and not timed with the macro input setup at slow and
+  the hold at fast.

@@ -243,6 +243,51 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - not read
+   * - 27 built at 8.333 ns, span-only move
+     - 794fb63
+     - routed; four repair rounds, stopped in the fifth
+     - -0.572
+     - -1.454
+     - -0.008
+     - 0
+     - 0
+     - not read
+   * - 28 8.0 ns, padded gains unit
+     - 794fb63
+     - placement (DPL-0033), restarted; stopped in the tree stage
+     - +0.084 (placement, ideal clocks)
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not read
+   * - 29 8.0 ns, padded, carry-select power sum
+     - b7b6458
+     - global route (GRT-0116)
+     - +0.006 (placement, ideal clocks)
+     - not timed
+     - not timed
+     - 1,989
+     - not routed
+     - not read
+   * - 30 8.333 ns, carry-select power sum
+     - b7b6458
+     - routed; stopped in the third repair round
+     - +0.012
+     - 0
+     - -0.255
+     - 0
+     - 0
+     - not read
+   * - 31 handshake mends, release 1.4
+     - a2db662
+     - sign-off, PASS at 8.333 ns
+     - +0.131 (8.333 ns), -0.202 (8.0 ns)
+     - 0 (8.333 ns), -3.246 (8.0 ns)
+     - +0.072
+     - 0
+     - 0
+     - 776,982
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -277,4 +322,8 @@ less the macros. Runs 25 and 26 used the RTL of commit 31c5c70, with the dividin
 step's carry-select, at an 8.0 ns period. Run 25's figures are the flow's
 own extraction after its resumed routing; run 26's setup and hold come from
 the sign-off command's timing alone on its routed database before the
-repair round, and its router DRC count is the detailed router's own.
+repair round, and its router DRC count is the detailed router's own. Runs 27 to 31 ran at the
+thread count that their record gives, and their setup, TNS and hold come from the
+sign-off command's timing of the routed database before the repair rounds,
+except run 31's, which come from its sign-off runs, and those of runs 28 and
+29, which are the placement stage's own at 8.0 ns.

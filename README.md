@@ -23,8 +23,9 @@ grown by 6 um, so that it shows at this scale.
 
 **Release 1.4 is signed off at 120 MHz (`cmc`), and its 125 MHz grade
 (`cmc_125mhz`) is not.** Run 31 built the block from a clean clone at
-8.333 ns and ended SIGNOFF_CMC_LINE for `cmc` and SIGNOFF_125_LINE for
-`cmc_125mhz`. Release 1.4 mends two faults of the clock-domain handshakes
+8.333 ns and ended `SIGNOFF PASS cmc: 29 passed` for `cmc` and
+`SIGNOFF OPEN cmc_125mhz (not signed off): 28 passed; open: slack` for
+`cmc_125mhz`, with every one of the project's eleven checks passing. Release 1.4 mends two faults of the clock-domain handshakes
 (a CTRL write right after a ring reset was lost, and a main reset
 reloaded the status set under a pending ring-side capture), forms the
 gains unit's power sum and dividing step as carry-select pairs, and is a
@@ -42,7 +43,7 @@ the 125 MHz grade stays open in signoff/pending
 | 1.1 | fa01f06 | the free (ungated) clock branch under one buffer, balanced by groups with its delay below the enable gates and its buffers sized to their loads; one entry buffer at the `clk` pin; enables on `cmc_in`'s beat copy (60 free registers instead of 155); early port-path registers delayed in the repair round. Idle standard-cell power 4.64 to 1.84 mW | 21, runs/r21_release.rst |
 | 1.2 | d27944f | 49 spare cell groups (784 cells) for metal-only changes, inserted after detailed placement within 250 um of every cell, with a reach check in `make checks`; the metal-only ECO procedure in the specification; the scan checks follow the repair round's delay cells and count spares apart; the power scripts give the SRAM read data its activity; `make density`. Function, ports, latency and bench unchanged | 22, runs/r22_spares.rst |
 | 1.3 | 9b282f9 | the tap hold bit ADAPT.HOLD (0x0A): a held trace is corrected as usual but writes no tap word. Metal-only revision of release 1.2 on 15 spare cells of 7 groups; masks changed: Metal1 to Metal5 and Via1 to Via4 only. Full-load block power 40.63 mW with HOLD clear, 36.17 mW with every trace held | 24, runs/r24_hold_eco.rst |
-| 1.4 | RELEASE_COMMIT | a new full-layer layout (every mask changes); the handshake mends of `cmc_cdc` with three new bench runs; carry-select dividing step and power sum; read capture registers at their macro pins; clock cells without loads removed; the 125 MHz grade timed on the same database (not signed off). Block power 41.22 mW at 120 MHz | 31, runs/r27_handshake_mend.rst |
+| 1.4 | b974d3a | a new full-layer layout (every mask changes); the handshake mends of `cmc_cdc` with three new bench runs; carry-select dividing step and power sum; read capture registers at their macro pins; clock cells without loads removed; the 125 MHz grade timed on the same database (not signed off). Block power 41.22 mW at 120 MHz | 31, runs/r27_handshake_mend.rst |
 
 An earlier release is rebuilt from its own commit: for example
 `git checkout fa01f06`, then `make signoff` in that checkout with an empty
@@ -67,28 +68,41 @@ final layout; where the 125 MHz grade differs, both are given.
 | Latency, last beat in to first beat out | <= 540 cycles | 306 cycles | 31 (`test=workload`) |
 | Output of an 8,192-channel trace | <= 4,096 cycles | 4,096 cycles | 31 |
 | Full traces checked against the model | >= 3 | 5 | 31 |
-| Starting utilization | 52% | UTIL_FIGURE | 31, scripts/outline.sh |
+| Starting utilization | 52% | 52.1% at synthesis (57.5% placed, with scan and port buffers) | 31, scripts/outline.sh |
 | Outline | 5:1, die at most 4,933,200 um2 | 4,933,200 um2 (sign-off's figure 4.9332e+06) | 31 |
 | Static IR drop at 1.25 x full load | <= 2% (1.6% at the workload) | 0.424% (5.09 mV) at 41.22 mW; 0.441% at 42.85 mW at 8.0 ns | 31 |
-| Flops behind clock gates | >= 90% | GATED_FIGURE | 31, scripts/gated_flops.sh |
-| Idle standard-cell power / full load | <= 15% | IDLE_FIGURE | 31, scripts/power_ratio.sh |
-| Quarter load / full load | <= 40% | QUARTER_FIGURE | 31, scripts/power_ratio.sh |
+| Flops behind clock gates | >= 90% | 98.6% (4,967 of 5,037) | 31, scripts/gated_flops.sh |
+| Idle standard-cell power (release 1.1 on) | <= 2.3 mW at typical | 2.00 mW at 8.333 ns, 2.07 mW at 8.0 ns | 31, scripts/power_ratio.sh |
+| Idle standard-cell power / full load | <= 15% | 5.0% (2.00 of 39.93 mW) at 8.333 ns; 4.9% (2.07 of 41.58 mW) at 8.0 ns | 31, scripts/power_ratio.sh |
+| Quarter load / full load | <= 40% | 29.5% (11.81 mW) at 8.333 ns; 29.5% (12.28 mW) at 8.0 ns | 31, scripts/power_ratio.sh |
 | SRAM enables: none idle, one per word and access; none written in a held trace | assertions hold | hold in all twenty-two runs | `make bench` |
 | Clock-pin slew at typical | <= 150 ps | 96.5 ps | 31 |
 | Port-path registers from the mean clock arrival | <= 0.5 ns | 0.371 ns | 31 |
 | Slew, load and fanout at every pin | Liberty's limits | no pin over | 31 |
-| Spare groups within reach of every functional cell | <= 250 um | SPARE_FIGURE | 31, scripts/spare_reach.sh |
+| Spare groups within reach of every functional cell | <= 250 um | 227.5 um, 49 groups of 16 cells, every one of 47,764 cells within reach | 31, scripts/spare_reach.sh |
 | Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,912 after synthesis; 32,830 at sign-off, buffers and ties aside | 31 |
 | Mutants caught, all / control | 85% / 70% | 90.0% / 80.0%; 86.7% / 80.0% by the design's own bench alone, which binds at a release | 31 |
 | Coverage, lines / branches | 90% | 99.1% / 98.5% | 31 |
-| TopMetal2 shapes in the block | none | TM2_FIGURE | 31, scripts/tm2.py |
+| TopMetal2 shapes in the block | none | none | 31, scripts/tm2.py |
 | Scan chains shifted on the final netlist | eight | eight (668, 668, 668, 668, 668, 668, 667 and 362 flops) | 31, scripts/scan_shift.sh |
 | Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 31, scripts/bist_netlist.sh |
 | DRC (main rules), LVS, RTL comparison, equivalence | clean, equal | clean, equal | 31 |
 | DRC, the kit's extra rules | clean | not run on release 1.4's GDS | `make drc-extra` |
 | Block power at full load | reported | 41.22 mW at 8.333 ns, 42.85 mW at 8.0 ns (typical, workload) | 31 |
 
-POWER_PARAGRAPH
+The power ratios come from the final netlist of run 31 with the flow's
+extraction of the final layout at the typical corner, and the activity of
+the bench runs `test=idle`, `test=quarter` and `test=workload` dumped by
+Verilator 5.046 from a copy of the bench with one added statement
+(`ring_clk = 1'b0;` ahead of the ring clock's first delay) that works round
+a Verilator fault in SAIF tracing; the script records the windows and the
+files' checksums, and runs at both clocks. `make power` adds the breakdown
+by clock-network group and the activity behind each figure. Sign-off's own
+power figure (41.22 mW in run 31) averages over the whole workload run from
+time 0, and the script over three steady trace slots; on run 18 the window
+explained 6.8 of the 7.1 mW between their standard-cell parts, and the
+Liberty revisions that sign-off reads the rest (doc/integration.rst,
+section Power).
 
 ## What is closed and what is open
 
