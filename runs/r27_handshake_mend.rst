@@ -201,11 +201,14 @@ Not run or not checked
 
 - The sign-off command's release run (``--release``) was not made on
   run 31's build.
-- ``make drc-extra`` ran on run 31's GDS while the record was written
-  DRCX_RESULT
-- ``make density``, ``make views``, ``make check-views``,
-  ``make spef-drivers`` and ``make hold-power`` were not run on release
-  1.4's layout.
+- ``make drc-extra`` ran on run 31's GDS after the sign-off runs and
+  passed: 862 rules clean in 4,892 s.
+- ``make hold-power`` was not run on release 1.4's layout. ``make views``
+  and ``make check-views`` (ten comparisons, all equal) and ``make
+  spef-drivers`` (900 drivers without parasitics: 588 spare-cell outputs
+  and 312 clock dummy loads, no other kind) ran on run 31's build, and so
+  did ``make density``, which passed with every minimum left to the chip's
+  fill.
 - Run 30 was stopped in its third repair round, and run 27 in its fifth,
   once later runs had replaced them.
 - The rst_n margin at 8.0 ns (about 13.8 ns) was measured on release 1.3's

@@ -87,7 +87,7 @@ final layout; where the 125 MHz grade differs, both are given.
 | Scan chains shifted on the final netlist | eight | eight (668, 668, 668, 668, 668, 668, 667 and 362 flops) | 31, scripts/scan_shift.sh |
 | Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 31, scripts/bist_netlist.sh |
 | DRC (main rules), LVS, RTL comparison, equivalence | clean, equal | clean, equal | 31 |
-| DRC, the kit's extra rules | clean | not run on release 1.4's GDS | `make drc-extra` |
+| DRC, the kit's extra rules | clean | clean, 862 rules in 4,892 s | 31, `make drc-extra` |
 | Block power at full load | reported | 41.22 mW at 8.333 ns, 42.85 mW at 8.0 ns (typical, workload) | 31 |
 
 The power ratios come from the final netlist of run 31 with the flow's
@@ -117,14 +117,21 @@ mutants; at a release run they do not count.
 Open, in signoff/pending: setup of the 125 MHz grade at slow in `func` and
 `bist` (-0.202 ns, 34 endpoints, lane 1's estimate path). The layout is
 built at 8.333 ns because three builds at 8.0 ns missed: run 26 routed
-with detours in the gains unit's channel to -1.9 ns, and runs 28 and 29,
-with the unit legalized with padding, overflowed at global route.
+with detours in the gains unit's channel to -1.9 ns, and run 29, with the
+unit legalized with padding, overflowed at global route (run 28, the same
+flow without the carry-select power sum, was stopped before it).
 
-Not run on release 1.4's layout: the kit's extra DRC rules (`make
-drc-extra`, over an hour on one core), `make density`, the hand-off views
-and their check (`make views`, `make check-views`), `make spef-drivers`
-and `make hold-power`. The rst_n margin at 8.0 ns (about 13.8 ns) was
-measured on release 1.3's layout only.
+On run 31's build, `make views` wrote the hand-off views (the SDC of every
+mode at both grades among them), and `make check-views` passed all ten of
+its comparisons (114 ports and 2 clocks in every view). `make
+spef-drivers` counted 900 drivers without parasitics: 588 open outputs of
+spare cells and 312 clock dummy loads, and no other kind. `make density`
+passed: no layer is over a maximum, and the minimums (Metal1 26.5%,
+Metal5 8.5% global) are left to the chip's fill. `make drc-extra`
+ran the kit's extra rules clean (862 rules in 4,892 s).
+`make hold-power` and the sign-off command's release run were not made on
+it. The rst_n margin at 8.0 ns (about 13.8 ns) was measured on release
+1.3's layout only.
 
 The mutation check leaves seven survivors. Each was applied by hand to a
 copy of the RTL and run through all twenty-two bench runs with every
