@@ -597,6 +597,81 @@ proc rehang_register {inst arrival mean} {
   return 1
 }
 
+# A late port-path register that neither a gate climb nor a leaf move
+# reaches keeps its leaf, and the buffers above it are sized up instead,
+# one step at a time and the one with the slowest output first, until the
+# register is within gate_late_max of the mean or every buffer is a
+# sg13g2_buf_16. A path with a driver over clock_driver_slew_max is left
+# to size_slow_clock_drivers later in the round, which mended 33 such
+# registers in run 34's first round. In run 34 _8114_ (the dmd_sot capture register) hung below
+# the delay chain of the free-branch registers, under a sg13g2_buf_4 that
+# drove 0.144 pF at 0.24 ns of slew, and ended 0.53 ns after the mean at
+# slow (0.505 ns at sign-off) after five rounds that could not move it.
+set ::buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc speed_clock_path {inst arrival mean} {
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set start $arrival
+  set sized 0
+  # Every buffer up to the clock port, through delay cells and gates
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      set output [sta::find_pin [$cell getName]/X]
+      if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > $::clock_driver_slew_max} {
+        utl::info FLW 993 [format "%s: %.3f ns against a mean of %.3f ns, left to the sizing of %s" \
+          [$inst getName] $arrival $mean [$cell getName]]
+        return 0
+      }
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+
+  while {$arrival > $mean + $::gate_late_max} {
+    set slowest ""
+    set slowest_slew 0.0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {![string match sg13g2_buf_* $master]} break
+      if {$master ne "sg13g2_buf_16"} {
+        set output [sta::find_pin [$cell getName]/X]
+        set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+        if {$slew > $slowest_slew} {
+          set slowest $cell
+          set slowest_slew $slew
+        }
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    if {$slowest eq ""} break
+
+    set master [[$slowest getMaster] getName]
+    set next [lindex $::buffer_steps [expr {[lsearch $::buffer_steps $master] + 1}]]
+    $slowest swapMaster [[ord::get_db] findMaster $next]
+    dict set ::new_cells [$slowest getName] 1
+    foreach iterm [$slowest getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set ::climbed_nets [$net getName] 1 }
+    }
+    utl::info FLW 994 "[$inst getName]: [$slowest getName] from $master to $next"
+    incr sized
+    set arrival [get_property $pin arrival_max_rise]
+  }
+  utl::info FLW 992 [format "%s: %.3f ns against a mean of %.3f ns, %d clock buffer steps up, now %.3f ns" \
+    [$inst getName] $start $mean $sized $arrival]
+  return $sized
+}
+
 proc climb_late_gates {} {
   lassign [late_port_registers $::gate_late_max] mean late
 
@@ -664,7 +739,11 @@ proc climb_late_gates {} {
 
   foreach entry $ungated {
     lassign $entry inst arrival name
-    incr climbed [rehang_register $inst $arrival $mean]
+    set moved [rehang_register $inst $arrival $mean]
+    if {!$moved} {
+      set moved [speed_clock_path $inst $arrival $mean]
+    }
+    incr climbed $moved
   }
   return $climbed
 }
@@ -719,7 +798,8 @@ proc misses {} {
   if {$count > 0} { lappend found "fanout $count" }
   set near_limit [dict size [load_limit_nets]]
   if {$near_limit > 0} { lappend found "load near limit $near_limit" }
-  # Sign-off's port skew limit is 0.5 ns
+  # Sign-off's port skew limit is 0.5 ns. Arrivals here carry the 5% late
+  # derate and sign-off's do not, so 0.45 ns here is about 0.43 ns there.
   set late [llength [lindex [late_port_registers 0.45] 1]]
   if {$late > 0} { lappend found "late port registers $late" }
   set early [llength [lindex [early_port_registers 0.45] 1]]
@@ -853,6 +933,19 @@ for {set round 1} {1} {incr round} {
     if {![resize $round repair_timing {*}$setup_args]} {
       resize $round repair_timing {*}$setup_args -skip_buffering
     }
+  }
+
+  # The 125 MHz grade is timed on this layout at 8.0 ns. Its short paths are
+  # sized up, never buffered, to the slack that the setup repair keeps, by a
+  # margin that adds the difference of the periods. In run 34 the worst of
+  # them (-0.209 ns at 8.0 ns) started at a sg13g2_sdfrbpq_1 with eight loads
+  # and ran through a placement sg13g2_buf_1, and no round had touched it,
+  # because it met 8.333 ns by 0.124 ns.
+  set grade_margin [expr {$::env(CLK_PERIOD) - 8.0 + 0.1}]
+  if {[sta::worst_slack -max] < $grade_margin} {
+    resize $round repair_timing -setup -setup_margin $grade_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    report_state "round $round, 125 MHz grade sized, estimated wires"
   }
 
   # The margin covers the estimated wires of the new buffers
