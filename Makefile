@@ -238,31 +238,46 @@ ci-flow:
 	$(MAKE) check-floorplan-cases
 	$(MAKE) early
 
-# Every result from a clean checkout: the flow to GDS, the repair round on
+# Every result from a clean checkout: the flow to GDS, the repair rounds on
 # the routed database, the sign-off runs of both speed grades on that one
-# layout, the project's own checks and a row of the run table for each
-# grade. The two sign-off runs and the checks run side by side, with their
-# output in build/. Each part runs even when another one fails; the exit
-# status counts them all. SIGNOFF_ARGS=--record renews runs/signoff.csv after a
-# change that moves the recorded figures.
-SIGNOFF_ARGS ?=
-GRADES       = cmc cmc_125mhz
+# layout (the 120 MHz grade as a release run), the project's own checks,
+# the kit's extra and density rules, the hand-off views and their check,
+# the unannotated drivers of the hand-off SPEF, the held-trace power and a
+# row of the run table for each grade. The sign-off runs, the extra rules
+# and two chains of steps run side by side, with their output in build/.
+# Each part runs even when another one fails; the exit status counts them
+# all. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the recorded figures.
+SIGNOFF_ARGS   ?=
+GRADES         = cmc cmc_125mhz
+RELEASE_GRADES = cmc
+CHECK_CHAINS   = checks density,views,check-views,spef-drivers,hold-power
+CHECK_STEPS    = drc-extra $(subst $(comma), ,$(CHECK_CHAINS))
+comma         := ,
 signoff: eco
+	mkdir -p build
 	for grade in $(GRADES); do \
-	  { signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) > build/signoff_$$grade.log 2>&1; \
+	  case " $(RELEASE_GRADES) " in *" $$grade "*) release=--release ;; *) release= ;; esac; \
+	  { signoff run signoff/$$grade.toml $$release $(SIGNOFF_ARGS) > build/signoff_$$grade.log 2>&1; \
 	    echo $$? > build/signoff_status_$$grade; } & \
 	done; \
-	$(MAKE) --no-print-directory checks > build/checks.log 2>&1; echo $$? > build/checks_status; \
+	{ $(MAKE) --no-print-directory drc-extra > build/drc-extra.log 2>&1; echo $$? > build/status_drc-extra; } & \
+	for chain in $(CHECK_CHAINS); do \
+	  { for step in $$(echo $$chain | tr , ' '); do \
+	      $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; echo $$? > build/status_$$step; \
+	    done; } & \
+	done; \
 	wait
 	for grade in $(GRADES); do tail -3 build/signoff_$$grade.log; done
 	grep -h "^PASS \|^FAIL " build/checks.log
+	for step in $(CHECK_STEPS); do echo "$$step: exit status $$(cat build/status_$$step)"; done
 	for grade in $(GRADES); do \
 	  python3 scripts/run_row.py build/signoff/$$grade/report.json \
 	    $(FLOW_BUILD)/logs/ihp-sg13g2/cmc/base/5_1_grt.log $$(git rev-parse --short HEAD) $(NUM_CORES) \
 	    | tee build/run_row_$$grade.csv; \
 	done
 	for grade in $(GRADES); do test "$$(cat build/signoff_status_$$grade)" = 0 || exit 1; done
-	test "$$(cat build/checks_status)" = 0
+	for step in $(CHECK_STEPS); do test "$$(cat build/status_$$step)" = 0 || exit 1; done
 
 # The kit's extra DRC rules on the final GDS, which a run above 10,000 cells
 # leaves out. It runs on one core for hours.

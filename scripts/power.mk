@@ -63,7 +63,7 @@ power-groups:
 # Failing case
 # =============================================================================
 
-# A bench copy with a second added statement must stop the table. The case
+# A bench copy with a third added statement must stop the table. The case
 # reuses the files of the last power run.
 POWER_CASE = $(POWER_DIR)/cases/bench_edit
 

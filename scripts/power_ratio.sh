@@ -34,11 +34,15 @@ mkdir -p "$work"
 
 # Bench copy
 # Verilator 5.046 stops in V3Localize when a traced process opens with a
-# delay, as the ring clock does, so the copy first writes ring_clk its
-# initial value. That raises no event, and the bench runs as it is.
+# delay, as the ring clock does and as the main release's fork branch of
+# test=ctrl_both_resets does. The copy first writes ring_clk and rst_n the
+# values that they already hold there, which raises no event, and the
+# bench runs as it is.
 bench=$work/cmc_tb.sv
-sed 's/^    #3\.1;$/    ring_clk = 1'"'"'b0;\n    #3.1;/' tb/cmc_tb.sv > "$bench"
+sed -e 's/^    #3\.1;$/    ring_clk = 1'"'"'b0;\n    #3.1;/' \
+    -e 's/^        #(delay_ns);$/        rst_n = 1'"'"'b0;\n        #(delay_ns);/' tb/cmc_tb.sv > "$bench"
 [ "$(grep -c "^    ring_clk = 1'b0;$" "$bench")" -eq 1 ] || fail "no ring clock offset in tb/cmc_tb.sv"
+[ "$(grep -c '^        #(delay_ns);$' tb/cmc_tb.sv)" -eq 1 ] || fail "no single timed main release in tb/cmc_tb.sv"
 
 # Bench runs on the netlist
 # Names that begin with an underscore are dumped too, since most flat cells

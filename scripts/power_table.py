@@ -130,12 +130,12 @@ for run, _ in RUNS:
         total += frequency * (high["REN"] * read_energy + max(0.0, high["MEN"] - high["REN"]) * write_energy) * 1e-12
     accesses[run] = total + power[run]["Leakage"]
 
-# The one statement that the bench copy adds
+# The two statements that the bench copy adds
 changes = list(difflib.unified_diff(read(bench).splitlines(), read(work / "cmc_tb.sv").splitlines(), lineterm="", n=0))
 added = [line[1:].strip() for line in changes if line.startswith("+") and not line.startswith("+++")]
 removed = [line for line in changes if line.startswith("-") and not line.startswith("---")]
-if added != ["ring_clk = 1'b0;"] or removed:
-    fail(f"the bench copy differs from {bench} by more than its one statement: {added} {removed}")
+if added != ["ring_clk = 1'b0;", "rst_n = 1'b0;"] or removed:
+    fail(f"the bench copy differs from {bench} by more than its two statements: {added} {removed}")
 
 # =============================================================================
 # Report
@@ -150,7 +150,7 @@ for line in provenance:
         out.append(line)
 for library in libraries:
     out.append(f"{'liberty':12s} {md5(library)}  {library}")
-out.append(f"{'bench copy':12s} {md5(work / 'cmc_tb.sv')}  {work / 'cmc_tb.sv'} ({bench} plus: {added[0]})")
+out.append(f"{'bench copy':12s} {md5(work / 'cmc_tb.sv')}  {work / 'cmc_tb.sv'} ({bench} plus: {' '.join(added)})")
 out.append("")
 
 out.append(f"{'run':14s} {'bench run':15s} {'clk cycles':15s} {'window (ns)':25s} {'cells':>8s} {'of full':>7s} "

@@ -1,4 +1,4 @@
 # -----------------------------------------------------------------------------
-# power_table_bench_edit.sed  Bench copy with a second added statement
+# power_table_bench_edit.sed  Bench copy with a third added statement
 # -----------------------------------------------------------------------------
 /^    ring_clk = 1'b0;$/a\    dmd_valid = 1'b0;
