@@ -1209,13 +1209,20 @@ register that arrives more than 0.35 ns after the mean register arrival
 moves up its branch, within the fanout limit of 8. A late port-path
 register with no gate that can climb moves instead to the nearest leaf net
 within 200 um that has the same clock source, room under the fanout limit
-and a buffer that arrives at most 0.3 ns after the mean. A port-path
+and a buffer that arrives at most 0.3 ns after the mean. Where neither
+reaches it, the buffers between the register and its clock source are
+sized up one step at a time, the one with the slowest output first, until
+the register is within 0.35 ns of the mean. A path with a clock buffer
+whose extracted output slew is over 0.4 ns is left to the sizing of such
+buffers to ``sg13g2_buf_16`` later in the same round. A port-path
 register more than 0.4 ns before the mean gets ``sg13g2_buf_2`` stages of
 about 0.1 ns in front of its clock pin, up to 0.3 ns before the mean. The repair round
 repeats until its own extraction, which uses sign-off's rules, shows no
 setup, hold, slew, capacitance or fanout miss, no output whose largest
 load over the corners is above 99% of its Liberty limit, and no port-path
 register more than 0.45 ns from the mean on either side, with at most five repairs. The
+extraction's arrivals carry the 5% late derate and sign-off's do not, so
+0.45 ns there is about 0.43 ns at sign-off. The
 load is read net by net, because OpenSTA's violation count passes an
 excess of under about 1 fF that sign-off fails.
 
@@ -2211,7 +2218,10 @@ same way at bit 16, in three instances of ``cmc_add``, because its carry
 rippled through 54 ``sg13g2_nand3_1`` stages behind the step select and
 missed 8.333 ns by 0.313 ns after routing (run 27). The other two classes
 are left to sizing and placement: the lane path's first stage was a flop
-driving six loads with its smallest drive.
+driving six loads with its smallest drive. Each repair round on the routed
+database therefore also sizes up, without buffering, every path that
+misses 8.0 ns by the 0.1 ns margin of its setup repair, which it times at
+8.333 ns with a margin of 0.433 ns.
 
 -------
 Release
