@@ -240,7 +240,7 @@ ci-flow:
 
 # Every result from a clean checkout: the flow to GDS, the repair rounds on
 # the routed database, the sign-off runs of both speed grades on that one
-# layout (the 120 MHz grade as a release run), the project's own checks,
+# layout, the project's own checks,
 # the kit's extra and density rules, the hand-off views and their check,
 # the unannotated drivers of the hand-off SPEF, the held-trace power and a
 # row of the run table for each grade. The sign-off runs, the extra rules
@@ -250,15 +250,13 @@ ci-flow:
 # moves the recorded figures.
 SIGNOFF_ARGS   ?=
 GRADES         = cmc cmc_125mhz
-RELEASE_GRADES = cmc
 CHECK_CHAINS   = checks density,views,check-views,spef-drivers,hold-power
 CHECK_STEPS    = drc-extra $(subst $(comma), ,$(CHECK_CHAINS))
 comma         := ,
 signoff: eco
 	mkdir -p build
 	for grade in $(GRADES); do \
-	  case " $(RELEASE_GRADES) " in *" $$grade "*) release=--release ;; *) release= ;; esac; \
-	  { signoff run signoff/$$grade.toml $$release $(SIGNOFF_ARGS) > build/signoff_$$grade.log 2>&1; \
+	  { signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) > build/signoff_$$grade.log 2>&1; \
 	    echo $$? > build/signoff_status_$$grade; } & \
 	done; \
 	{ $(MAKE) --no-print-directory drc-extra > build/drc-extra.log 2>&1; echo $$? > build/status_drc-extra; } & \
@@ -278,6 +276,22 @@ signoff: eco
 	done
 	for grade in $(GRADES); do test "$$(cat build/signoff_status_$$grade)" = 0 || exit 1; done
 	for step in $(CHECK_STEPS); do test "$$(cat build/status_$$step)" = 0 || exit 1; done
+
+# The sign-off command's release run of both grades on the build that make
+# signoff left. A release run holds the figures to runs/signoff.csv and
+# cannot renew it, so it runs once the record of the same build is
+# committed.
+.PHONY: release
+release:
+	mkdir -p build
+	for grade in $(GRADES); do \
+	  { signoff run signoff/$$grade.toml --release --out build/signoff_release_$$grade \
+	      > build/signoff_release_$$grade.log 2>&1; \
+	    echo $$? > build/signoff_release_status_$$grade; } & \
+	done; \
+	wait
+	for grade in $(GRADES); do tail -1 build/signoff_release_$$grade.log; done
+	for grade in $(GRADES); do test "$$(cat build/signoff_release_status_$$grade)" = 0 || exit 1; done
 
 # The kit's extra DRC rules on the final GDS, which a run above 10,000 cells
 # leaves out. It runs on one core for hours.

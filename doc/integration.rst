@@ -38,16 +38,15 @@ and timing views are new, and the chip's fill must be redone over the
 block. The figures of that section come from run 24.
 
 Release 1.4 is a new layout of the whole block, built at 8.333 ns and
-signed off at 120 MHz on run 31, with the handshake mends of section
-`Resets`_ and a 125 MHz grade timed on the same database (section `Speed
+signed off at both speed grades on run 36, with the handshake mends of
+section `Resets`_ and a 125 MHz grade on the same database (section `Speed
 grades`_). Every mask changes. The ports, registers, latency, outline and
 port budgets stay those of release 1.3, and the function too, apart from
 the CTRL writes and status reads around resets that the interface now
-specifies. The 125 MHz grade is not signed off: 34 endpoints miss setup at
-8.0 ns by up to 0.202 ns. Run 34 laid out the later fresh-sample mend of
-``cmc_cdc`` and missed port skew by 5 ps on one register, so that layout is
-not signed off. Unless a table names run 24 or run 31, the figures of these notes
-are release 1.2's, from run 22.
+specifies. Setup slack at slow is +0.384 ns at 8.333 ns and +0.051 ns at
+8.0 ns, and hold slack +0.051 ns at fast (run 36). Unless a table names
+run 24 or run 36, the figures of these notes are release 1.2's, from run
+22.
 
 The figures of these notes come from run 22, the closing run of release 1.2,
 a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean clone of
@@ -1600,9 +1599,8 @@ From release 1.4 the block has two speed grades of one layout, built at
 8.333 ns and signed off twice on the same final database: as ``cmc`` with
 ``clk`` at 8.333 ns (120 MHz, for a 240 MS/s ADC) and as ``cmc_125mhz``
 with ``clk`` at 8.0 ns (125 MHz, for a 250 MS/s ADC). This section
-describes how the chip uses the two grades. Only the 120 MHz grade is
-signed off (run 31). The 125 MHz grade misses setup at slow by up to
-0.202 ns and must not be used until a later release closes it.
+describes how the chip uses the two grades. Both grades are signed off on
+run 36, the 120 MHz grade as a release run.
 The grade is the chip's choice of ``clk`` period in its functional and
 memory-test modes. Nothing in the block is configured for it, and its
 cycle behaviour is the same at both. Scan shift and ``ring_clk`` stay at

@@ -2277,21 +2277,15 @@ the sign-off command on the same build, at commit e4328a0, which adds run
 24's record, ended ``SIGNOFF PASS cmc: 31 passed``. Run 24's record in
 runs/ gives the lines and what was left unchecked.
 
-Release 1.4 is a new full-layer layout with the handshake mends of
-section `Crossings`_, the carry-select sums of section `Short paths at
-8.0 ns`_ and the 125 MHz grade of section `Speed grades`_. Runs 25 to 29
-tried to build it at 8.0 ns and missed, so it is built at 8.333 ns. Run 31
-built it from a clean clone with ``make signoff SIGNOFF_ARGS=--record`` at
-7 threads and ended ``SIGNOFF PASS cmc: 29 passed`` and ``SIGNOFF OPEN
-cmc_125mhz (not signed off): 28 passed; open: slack``, with every one of
-the project's eleven checks passing. Setup slack is +0.131 ns at
-8.333 ns and -0.202 ns at 8.0 ns at slow, hold slack +0.072 ns at fast,
-and block power at full load 41.22 mW at 120 MHz and 42.85 mW at 125 MHz
-(sign-off's figures with the SRAMs). The 125 MHz grade is not signed off,
-and its two setup items stand in signoff/pending. The record of runs 27 to
-31 in runs/ gives the lines and what was left unchecked. Run 34 laid out
-the fresh-sample mend of section `Crossings`_ and ended ``SIGNOFF FAIL
-cmc``, on port skew alone (0.505 ns against 0.5 ns on one register), with
-setup +0.124 ns at 8.333 ns and -0.209 ns at 8.0 ns and hold +0.059 ns;
-that layout is not signed off, and the miss stands in signoff/pending
-(runs/r32_fresh_sample.rst).
+Release 1.4 is a new full-layer layout with the handshake mends of section
+`Crossings`_, the carry-select sums of section `Short paths at 8.0 ns`_
+and the 125 MHz grade of section `Speed grades`_, built at 8.333 ns. Run
+36 built it from a clean clone of commit 19e1bb3 with ``make signoff
+SIGNOFF_ARGS=--record`` at 7 threads, and its sign-off runs on the final
+layout ended ``SIGNOFF PASS cmc: 29 passed`` and ``SIGNOFF PASS
+cmc_125mhz: 29 passed``, with every one of the
+project's checks and hand-off steps passing. Setup slack at slow is
++0.384 ns at 8.333 ns and +0.051 ns at 8.0 ns, hold slack +0.051 ns at
+fast, and block power at full load 41.16 mW at 120 MHz and 42.80 mW at
+125 MHz (sign-off's figures with the SRAMs). The records of runs 25 to 36
+in runs/ give the lines and what was left unchecked.

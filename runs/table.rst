@@ -315,6 +315,24 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 777,474
+   * - 35 repair rounds with clock-path and 125 MHz sizing
+     - 966b27e
+     - repair rounds, timing and layout checks
+     - +0.384 (8.333 ns), +0.051 (8.0 ns)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 777,630
+   * - 36 clean make signoff of release 1.4
+     - 966b27e
+     - sign-off, PASS at both grades
+     - +0.384 (8.333 ns), +0.051 (8.0 ns)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 777,630
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -355,4 +373,6 @@ sign-off command's timing of the routed database before the repair rounds,
 except run 31's, which come from its sign-off runs, and those of runs 28 and
 29, which are the placement stage's own at 8.0 ns. Runs 32 and 33 give the flow's own figures, and run 34's
 come from its sign-off runs; run 34's layout is run 33's up to the routed
-database.
+database. Run 35's figures come from the sign-off command's timing and
+layout checks on repair rounds run on a copy of run 34's routed database,
+and run 36's from its sign-off runs.
