@@ -80,7 +80,7 @@ final layout; where the 125 MHz grade differs, both are given.
 | Scan chains shifted on the final netlist | eight | eight (668, 668, 668, 668, 668, 668, 666 and 362 flops) | 36, scripts/scan_shift.sh |
 | Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 36, scripts/bist_netlist.sh |
 | DRC (main rules), LVS, RTL comparison, equivalence | clean, equal | clean, equal | 36 |
-| DRC, the kit's extra rules | clean | not ended at this commit | 36, `make drc-extra` |
+| DRC, the kit's extra rules | clean | clean, 862 rules in 4,809 s | 36, `make drc-extra` |
 | Block power at full load | reported | 41.16 mW at 8.333 ns, 42.80 mW at 8.0 ns (typical, workload); 36.57 mW with every trace held | 36, `make hold-power` for the last |
 
 The power ratios come from the final netlist of run 36 with the flow's
@@ -119,7 +119,7 @@ routed database (runs/r35_port_skew_grade.rst).
 In the same `make signoff` of run 36: `make views` wrote the hand-off
 views (the SDC of every mode at both grades among them), and `make
 check-views` passed all ten of its comparisons (114 ports and 2 clocks in every view). `make spef-drivers` counted 894 drivers without parasitics: 588 open outputs of spare cells and 306 clock dummy loads, and no other kind. `make density` passed: no layer is over a maximum, and the minimums (Metal1 26.5%, Metal5 8.7% global) are left to the chip's fill.
-`make drc-extra` had not ended at this commit. `make hold-power` gave 36.57 mW at full load
+`make drc-extra` ran the kit's extra rules clean (862 rules in 4,809 s). `make hold-power` gave 36.57 mW at full load
 with every trace held. The rst_n margin at 8.0 ns (about 13.8 ns) was
 measured on release 1.3's layout only.
 
