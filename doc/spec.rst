@@ -2284,7 +2284,10 @@ and the 125 MHz grade of section `Speed grades`_, built at 8.333 ns. Run
 SIGNOFF_ARGS=--record`` at 7 threads, and its sign-off runs on the final
 layout ended ``SIGNOFF PASS cmc: 29 passed`` and ``SIGNOFF PASS
 cmc_125mhz: 29 passed``, with every one of the
-project's checks and hand-off steps passing. Setup slack at slow is
+project's checks and hand-off steps passing. The release runs of the
+sign-off command on the same build, at commit c40ee4e, which adds run 36's
+record, ended ``SIGNOFF PASS cmc: 30 passed`` and ``SIGNOFF PASS
+cmc_125mhz: 30 passed``. Setup slack at slow is
 +0.384 ns at 8.333 ns and +0.051 ns at 8.0 ns, hold slack +0.051 ns at
 fast, and block power at full load 41.16 mW at 120 MHz and 42.80 mW at
 125 MHz (sign-off's figures with the SRAMs). The records of runs 25 to 36

@@ -176,8 +176,14 @@ read 36.57 mW with every trace held. ``make drc-extra`` ran the kit's 862 extra 
      - 777,474 um2
      - 777,630 um2
 
-Mutants are 90.0% and 80.0% caught, with the same seven survivors as run
-34, and coverage 99.1% of lines and 98.6% of branches. Idle standard-cell
+``make release`` in the same clone and build, at commit c40ee4e, which
+adds the record, ended::
+
+    SIGNOFF PASS cmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cmc_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Mutants are 90.0% and 80.0% caught, the same by the design's own bench
+alone in the release runs, with the same seven survivors as run 34, and coverage 99.1% of lines and 98.6% of branches. Idle standard-cell
 power rose from run 31's 2.00 mW to 2.19 mW, within the 2.3 mW that
 release 1.1 set; the breakdown by clock-network group (``make power``) was
 not run, so the share of the sized free-branch buffers in it is not known.
@@ -185,9 +191,7 @@ not run, so the share of the sized free-branch buffers in it is not known.
 Not run or not checked
 ----------------------
 
-- The release run of both grades (``make release``) had not ended at this commit.
-- The bench's own mutation figure without the extra bench, and the rst_n
-  margin at 8.0 ns on this layout, were not measured.
+- The rst_n margin at 8.0 ns was not measured on this layout.
 - The two walks up the clock path in the new sizing step of
   ``flow/eco.tcl`` repeat each other; they were left as run.
 - CI was not run on these commits before landing.

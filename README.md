@@ -25,7 +25,10 @@ grown by 6 um, so that it shows at this scale.
 from a clean clone with `make signoff SIGNOFF_ARGS=--record` at 7 threads,
 and its sign-off runs ended `SIGNOFF PASS cmc: 29 passed` and `SIGNOFF
 PASS cmc_125mhz: 29 passed`, with every project check and hand-off step
-passing (runs/r35_port_skew_grade.rst). The figures below are run 36's
+passing. The release runs of both grades (`make release`) on the same
+build, at commit c40ee4e with its record, ended `SIGNOFF PASS cmc: 30
+passed` and `SIGNOFF PASS cmc_125mhz: 30 passed`
+(runs/r35_port_skew_grade.rst). The figures below are run 36's
 unless a row names another run.
 
 ## Releases
@@ -74,7 +77,7 @@ final layout; where the 125 MHz grade differs, both are given.
 | Slew, load and fanout at every pin | Liberty's limits | no pin over | 36 |
 | Spare groups within reach of every functional cell | <= 250 um | 229.6 um, 49 groups of 16 cells, every one of 47,806 cells within reach | 36, scripts/spare_reach.sh |
 | Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,893 after synthesis; 32,823 at sign-off, buffers and ties aside | 36 |
-| Mutants caught, all / control | 85% / 70% | 90.0% / 80.0% (27 of 30 and 16 of 20 caught) | 36 |
+| Mutants caught, all / control | 85% / 70% | 90.0% / 80.0% (27 of 30 and 16 of 20 caught), the same by the design's own bench alone in the release runs | 36 |
 | Coverage, lines / branches | 90% | 99.1% / 98.6% | 36 |
 | TopMetal2 shapes in the block | none | none | 36, scripts/tm2.py |
 | Scan chains shifted on the final netlist | eight | eight (668, 668, 668, 668, 668, 668, 666 and 362 flops) | 36, scripts/scan_shift.sh |
