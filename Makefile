@@ -78,7 +78,7 @@ $(PLACE_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/post_global_place.tcl flow/
 $(CTS_ODB): $(PLACE_ODB) flow/pre_cts.tcl flow/post_cts.tcl flow/clock_repair.tcl constraints/cmc.sdc
 	$(ORFS) do-cts
 
-$(GRT_ODB): $(CTS_ODB) flow/fastroute.tcl
+$(GRT_ODB): $(CTS_ODB) flow/fastroute.tcl flow/pre_global_route.tcl flow/macro_diodes.tcl
 	$(ORFS) do-5_1_grt
 
 $(ROUTE_ODB): $(GRT_ODB)
@@ -107,7 +107,7 @@ ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1
 ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 
-$(ECO_FINAL_GDS): $(FINAL_ODB) $(FINAL_GDS) flow/eco.tcl
+$(ECO_FINAL_GDS): $(FINAL_ODB) $(FINAL_GDS) flow/eco.tcl flow/macro_diodes.tcl
 	test -f $(RESULTS)/6_final.spef
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_FINAL_ODB) $(ECO_FINAL_GDS)
 	ECO_ODB=$(FINAL_ODB) ECO_SPEF=$(RESULTS)/6_final.spef \
@@ -250,7 +250,7 @@ ci-flow:
 # moves the recorded figures.
 SIGNOFF_ARGS   ?=
 GRADES         = cmc cmc_125mhz
-CHECK_CHAINS   = checks density,views,check-views,spef-drivers,hold-power
+CHECK_CHAINS   = checks antenna-strict density,views,check-views,spef-drivers,hold-power
 CHECK_STEPS    = drc-extra $(subst $(comma), ,$(CHECK_CHAINS))
 comma         := ,
 signoff: eco

@@ -136,6 +136,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # =============================================================================
 
+# Diodes at every macro input and at every gate that a macro drives, since
+# the router's antenna check does not see the wires and gates inside a macro
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

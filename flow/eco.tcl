@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 source $::env(CMC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] dead_cells.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 proc report_state {when} {
   utl::info FLW 960 "$when: setup wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]], hold wns [format %.3f [sta::worst_slack -min]] tns [format %.3f [sta::total_negative_slack -min]]"
@@ -962,6 +963,15 @@ for {set round 1} {1} {incr round} {
   size_slow_clock_drivers $round
   split_clock_leaves $round
 
+  # A repair that rewires a macro net can leave a macro pin, or a new gate
+  # that a macro drives, without a diode beside it. The reach allows for
+  # the spread of legalization, so that a diode that the placer moved is not
+  # doubled.
+  set diodes [add_macro_diodes eco_diode_$round [expr {$::diode_reach + $::diode_spread}]]
+  if {[llength $diodes] > 0} {
+    utl::info FLW 913 "round $round: [llength $diodes] antenna diodes added at macro pins"
+  }
+
   # Nets over the fanout limit
   # Clock nets and some rebuffered nets can keep 9 to 15 loads.
   # The far half of the loads goes to a copy of a buffer driver, fed from the
@@ -1105,6 +1115,11 @@ for {set round 1} {1} {incr round} {
 # =============================================================================
 # Fill and write
 # =============================================================================
+
+set missing [unserved_diode_targets]
+if {[llength $missing] > 0} {
+  utl::error FLW 914 "[llength $missing] macro pins without a diode within [expr {$::diode_reach + $::diode_spread}] um: [lrange $missing 0 9]"
+}
 
 # A stop in the first round leaves the routed database as it was read
 if {$round == 1} {

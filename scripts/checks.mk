@@ -13,9 +13,10 @@ PLACED_ODB     ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 CHECKS_ROAD    := openroad -exit -no_init -threads 4
 PYTHON_EXE     ?= python3
 
-CHECK_NAMES := scan_shift x_check bist_netlist power_ratio gated_flops outline tm2 clock_slew spare_reach
+CHECK_NAMES := scan_shift x_check bist_netlist power_ratio gated_flops outline tm2 clock_slew spare_reach \
+               antenna_strict
 
-.PHONY: checks checks-placed checks-cases $(addprefix check-case-,$(CHECK_NAMES)) check-case-power_read_data
+.PHONY: checks antenna-strict checks-placed checks-cases $(addprefix check-case-,$(CHECK_NAMES)) check-case-power_read_data
 
 # =============================================================================
 # Final layout
@@ -36,6 +37,12 @@ checks:
 	scripts/clock_slew.sh   constraints/cmc.sdc $(CHECKS_ODB) $(CHECKS_SPEF) || status=1; \
 	scripts/spare_reach.sh  $(CHECKS_ODB)                             || status=1; \
 	exit $$status
+
+# Antenna ratios on the final GDS, with the wires and gates inside the macros,
+# which sign-off's antenna check does not see. It runs for over half an hour,
+# so it stands apart from the scripts above.
+antenna-strict:
+	scripts/antenna_strict.sh $(CHECKS_GDS)
 
 # =============================================================================
 # Placed database
@@ -137,6 +144,11 @@ check-case-spare_reach:
 	  CHECK_OUTPUT=$(CHECKS_DIR)/case_spare_reach.odb $(CHECKS_ROAD) scripts/write_design.tcl \
 	  > $(CHECKS_DIR)/case_spare_reach.odb.log 2>&1
 	$(call expect_failure,scripts/spare_reach.sh $(CHECKS_DIR)/case_spare_reach.odb $(CHECKS_DIR)/case_spare_reach,spare_reach,cells beyond 250 um)
+
+check-case-antenna_strict:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS_DIR)/case_antenna_strict.gds
+	$(call expect_failure,scripts/antenna_strict.sh $(CHECKS_DIR)/case_antenna_strict.gds $(CHECKS_DIR)/case_antenna_strict,antenna_strict,gates over the limit)
 
 checks-cases: $(addprefix check-case-,$(CHECK_NAMES)) check-case-power_read_data
 
