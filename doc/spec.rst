@@ -1292,6 +1292,43 @@ these.
      - 0.086
      - 0.684
 
+Antenna diodes at the macros
+============================
+
+The macro LEFs give each pin its own antenna values, and the router's
+antenna check reads those, but not the wires and gates inside the macros.
+Those already carry up to 82 of the kit's cumulative ratio limit of 200
+(``ANTENNAMAXAREACAR`` in the LEFs), so a route of about 120 um of Metal4
+from a macro pin can break the rule while the router's check passes. A
+gate is also protected by its driver only through the metal that joins
+them, so a net that climbs to Metal5 to reach its driver leaves the gate's
+lower layers unprotected.
+
+Every macro input pin and every gate that a macro output drives therefore
+has an ``sg13g2_antennanp`` diode beside it, placed before global routing by
+``flow/macro_diodes.tcl``. A pin's diode goes in front of the pin, just
+outside the macro's 10 um blockage, and a gate's diode on the gate's own
+cell, and the detailed placer then legalizes them. A net whose diode lies
+within 20 um of a second pin or gate of the same net serves both. A pin
+tied off by its own tie cell within that distance needs no diode, because
+the tie cell's output is a transistor drain joined on Metal1. The flow
+stops if any pin or gate is left without a diode of its net within 60 um
+after legalization, and each repair round adds a diode wherever a repair
+has left one without.
+
+The diodes count as loads, so some macro data nets of the memory test rise
+above Liberty's fanout limit of 8, and the repair at global route buffers
+them. The router's own antenna repair (``repair_antennas``) still runs after
+global and detailed routing on every net.
+
+The final GDS is checked with the kit's antenna deck, edited at run time so
+that a diode or driver protects a gate only from the layer that joins them
+on up (``make antenna-strict``, ``scripts/antenna_strict.sh``). It reads the
+wires and gates inside the macros from their GDS. Every gate at or over a
+limit is listed with its ratio and the cell that holds it. A metal ratio
+up to 1.1 times the limit is listed but does not fail the check. Every
+other marker fails it.
+
 ----------
 Power grid
 ----------

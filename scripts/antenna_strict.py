@@ -8,9 +8,8 @@ import sys
 import klayout.db as db
 import klayout.rdb as rdb
 
-# A metal ratio up to 1.1 times the limit is listed and stands, because the
-# strict reading counts every layer below the one where a diode joins the
-# gate. Vias and every other rule are held to the limit itself.
+# A metal ratio up to 1.1 times the limit is listed and stands. Vias and
+# every other rule are held to the limit itself.
 METAL_STAND = 1.1
 
 # Cumulative ratio that each category of the deck judges
