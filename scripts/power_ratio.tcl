@@ -50,7 +50,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # activity propagation with their own dumped activity. The propagation never
 # crosses the macros' clock-to-output arcs and would leave the read data and
 # its loads at zero toggles. Delays are found first, so that the loads keep
-# the slew of their macro.
+# the slew of their macro. The antenna diodes on the read data have no
+# function and no dumped activity, and are not counted as loads.
 set macros [get_cells -filter "ref_name=~RM_IHPSG13_*"]
 sta::find_delays
 set read_outputs 0
@@ -59,7 +60,10 @@ foreach pin [get_pins -of_objects $macros -filter "direction==output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 0} continue
   incr read_outputs
-  lappend read_loads {*}[get_pins -of_objects $net -filter "direction==input"]
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} continue
+    lappend read_loads $load
+  }
   disconnect_pin $net $pin
 }
 
