@@ -44,9 +44,20 @@ grades`_). Every mask changes. The ports, registers, latency, outline and
 port budgets stay those of release 1.3, and the function too, apart from
 the CTRL writes and status reads around resets that the interface now
 specifies. Setup slack at slow is +0.384 ns at 8.333 ns and +0.051 ns at
-8.0 ns, and hold slack +0.051 ns at fast (run 36). Unless a table names
-run 24 or run 36, the figures of these notes are release 1.2's, from run
-22.
+8.0 ns, and hold slack +0.051 ns at fast (run 36).
+
+Release 1.4 is withdrawn, because its GDS breaks the kit's cumulative
+antenna rule on three SRAM address nets. Release 1.5 replaces it with a new
+layout of the same design, which has an ``sg13g2_antennanp`` diode at every
+SRAM input and at every gate that an SRAM output drives, 3,087 in all, and
+293 more from the router's antenna repair. Every mask changes again. The
+ports, pins, registers, outline, function and port budgets are release
+1.4's. The diodes stand in the physical netlist and the GDS, and not in the
+netlist without physical cells. Setup slack at slow is +0.350 ns at
+8.333 ns and +0.017 ns at 8.0 ns, hold slack +0.045 ns at fast, and block
+power at full load 40.94 mW at 120 MHz and 42.57 mW at 125 MHz (run 37).
+Unless a table names run 24, run 36 or run 37, the figures of these notes
+are release 1.2's, from run 22.
 
 The figures of these notes come from run 22, the closing run of release 1.2,
 a ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a clean clone of
@@ -1599,8 +1610,8 @@ From release 1.4 the block has two speed grades of one layout, built at
 8.333 ns and signed off twice on the same final database: as ``cmc`` with
 ``clk`` at 8.333 ns (120 MHz, for a 240 MS/s ADC) and as ``cmc_125mhz``
 with ``clk`` at 8.0 ns (125 MHz, for a 250 MS/s ADC). This section
-describes how the chip uses the two grades. Both grades are signed off on
-run 36, the 120 MHz grade as a release run.
+describes how the chip uses the two grades. Both grades of release 1.5 are
+signed off on run 37.
 The grade is the chip's choice of ``clk`` period in its functional and
 memory-test modes. Nothing in the block is configured for it, and its
 cycle behaviour is the same at both. Scan shift and ``ring_clk`` stay at
@@ -1632,10 +1643,10 @@ shift-mode files of the two grades are equal. The abstract LEF and the
 Liberty timing models are one set for both grades, because a timing model
 holds arcs and not the period.
 
-Every mask of release 1.4 differs from release 1.3's, for both grades, so
+Every mask of release 1.5 differs from release 1.3's, for both grades, so
 the chip takes the new GDS, LEF, netlist, parasitics and timing views, and
 its fill over the block must be generated again. The 120 MHz product moves
-to release 1.4 at its next tape-out. A chip already built on release 1.2's
+to release 1.5 at its next tape-out. A chip already built on release 1.2's
 base layers keeps release 1.3, the metal-only revision, which stays at
 120 MHz only.
 

@@ -2329,3 +2329,18 @@ cmc_125mhz: 30 passed``. Setup slack at slow is
 fast, and block power at full load 41.16 mW at 120 MHz and 42.80 mW at
 125 MHz (sign-off's figures with the SRAMs). The records of runs 25 to 36
 in runs/ give the lines and what was left unchecked.
+
+Release 1.4 is withdrawn, because its GDS breaks the kit's cumulative
+antenna rule on three SRAM address nets (264, 231 and 223 on Metal4 against
+200), which neither sign-off's antenna check nor the router's sees.
+Release 1.5 is release 1.4's design with the antenna diodes of section
+`Antenna diodes at the macros`_, a new full-layer layout. Run 37 built
+commit 87863b2 with ``make signoff SIGNOFF_ARGS=--record`` at 7 threads
+from an empty build, and its sign-off runs ended ``SIGNOFF PASS cmc: 29
+passed`` and ``SIGNOFF PASS cmc_125mhz: 29 passed``. The antenna check by
+layer found no gate at or over the limit on the final GDS. Setup slack at
+slow is +0.350 ns at 8.333 ns and +0.017 ns at 8.0 ns, hold slack
++0.045 ns at fast, and block power at full load 40.94 mW at 120 MHz and
+42.57 mW at 125 MHz (sign-off's figures with the SRAMs). The record of run
+37 in runs/ gives the lines, the power-ratio script's failure in that run
+and its fix.

@@ -333,6 +333,15 @@ worst corner for hold, in ns; area is standard cells without fill, in um2.
      - 0
      - 0
      - 777,630
+   * - 37 antenna diodes at the macro pins, release 1.5
+     - 966b27e
+     - sign-off, PASS at both grades
+     - +0.350 (8.333 ns), +0.017 (8.0 ns)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 793,991
 
 The RTL column names the source the netlist was synthesized from. Runs 01 to
 06 all used RTL older than commit 4a2e766, which marks the first transfer
@@ -375,4 +384,4 @@ except run 31's, which come from its sign-off runs, and those of runs 28 and
 come from its sign-off runs; run 34's layout is run 33's up to the routed
 database. Run 35's figures come from the sign-off command's timing and
 layout checks on repair rounds run on a copy of run 34's routed database,
-and run 36's from its sign-off runs.
+and those of runs 36 and 37 from their sign-off runs.
