@@ -2341,6 +2341,8 @@ passed`` and ``SIGNOFF PASS cmc_125mhz: 29 passed``. The antenna check by
 layer found no gate at or over the limit on the final GDS. Setup slack at
 slow is +0.350 ns at 8.333 ns and +0.017 ns at 8.0 ns, hold slack
 +0.045 ns at fast, and block power at full load 40.94 mW at 120 MHz and
-42.57 mW at 125 MHz (sign-off's figures with the SRAMs). The record of run
-37 in runs/ gives the lines, the power-ratio script's failure in that run
-and its fix.
+42.57 mW at 125 MHz (sign-off's figures with the SRAMs). The release runs
+of the sign-off command on the same build, at commit 2e6db09, which adds
+run 37's record, ended ``SIGNOFF PASS cmc: 30 passed`` and ``SIGNOFF PASS
+cmc_125mhz: 30 passed``. The record of run 37 in runs/ gives the lines, the
+power-ratio script's failure in that run and its fix.

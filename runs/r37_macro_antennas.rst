@@ -70,14 +70,26 @@ Round 1's worst path is the flow's own ``scan_en`` max delay
 The final database holds 3,087 macro diodes (3,038 from the flow, 49 from
 the rounds) and 293 that the router's antenna repair added, and every one
 of the 4,608 macro pins and gates has a diode or tie cell of its net
-within 60 um.
+within 60 um. For 1,219 tied-off pins the nearest of these is the pin's own
+tie cell, at most 33 um away.
 
 The sign-off runs ended::
 
     SIGNOFF PASS cmc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS cmc_125mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the check by layer on the final GDS::
+The release runs (``make release``) on the same build at commit 2e6db09,
+which adds this run's record, ended::
+
+    SIGNOFF PASS cmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cmc_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with mutants at 90.0% and 80.0% by the design's own bench alone. The kit's
+extra DRC rules (``make drc-extra``) ran clean, 862 rules in 4,705 s, and
+``.ci/run`` in a clone of 2e6db09 with an empty HOME ended ``ci: 3 passed,
+0 failed`` in 54 min 53 s beside the release runs.
+
+The check by layer on the final GDS read::
 
     PASS antenna_strict 0 gates at or over the limit, 0 within 1.1 times the metal limit, none above
 

@@ -28,7 +28,10 @@ empty build, and its sign-off runs ended `SIGNOFF PASS cmc: 29 passed` and
 project check passed in that run but the power-ratio script, which counted
 the new diodes on the SRAM read data as loads without activity; after its
 fix it passed on the same build, run by hand
-(runs/r37_macro_antennas.rst). The figures below are run 37's
+(runs/r37_macro_antennas.rst). The release runs of both grades (`make
+release`) on the same build, at commit 2e6db09 with its record, ended
+`SIGNOFF PASS cmc: 30 passed` and `SIGNOFF PASS cmc_125mhz: 30 passed`.
+The figures below are run 37's
 unless a row names another run.
 
 ## Releases
@@ -78,14 +81,14 @@ final layout; where the 125 MHz grade differs, both are given.
 | Slew, load and fanout at every pin | Liberty's limits | no pin over | 37 |
 | Spare groups within reach of every functional cell | <= 250 um | 229.6 um, 49 groups of 16 cells, every one of 50,847 cells within reach | 37, scripts/spare_reach.sh |
 | Standard cells (specification's ceiling 62,000) | about 31,000 planned | 34,893 after synthesis; 32,823 at sign-off, buffers, ties and diodes aside | 37 |
-| Mutants caught, all / control | 85% / 70% | 90.0% / 80.0% (27 of 30 and 16 of 20 caught), the same by the design's own bench alone in the release runs | 36 |
+| Mutants caught, all / control | 85% / 70% | 90.0% / 80.0% (27 of 30 and 16 of 20 caught), the same by the design's own bench alone in the release runs | 37 |
 | Coverage, lines / branches | 90% | 99.1% / 98.6% | 37 |
 | TopMetal2 shapes in the block | none | none | 37, scripts/tm2.py |
 | Scan chains shifted on the final netlist | eight | eight (668, 668, 668, 668, 668, 668, 666 and 362 flops) | 37, scripts/scan_shift.sh |
 | Memory test on the final netlist | passes, reports a planted fault | passes in 26,108 cycles; BIST_MAP 0001 with the fault | 37, scripts/bist_netlist.sh |
 | DRC (main rules), LVS, RTL comparison, equivalence | clean, equal | clean, equal | 37 |
 | Antenna ratio by layer, with the SRAMs' own wires and gates | <= 200 (a metal ratio up to 220 stands) | no gate at or over 200 | 37, scripts/antenna_strict.sh |
-| DRC, the kit's extra rules | clean | clean, 862 rules in 4,809 s | 36, `make drc-extra` |
+| DRC, the kit's extra rules | clean | clean, 862 rules in 4,705 s | 37, `make drc-extra` |
 | Block power at full load | reported | 40.94 mW at 8.333 ns, 42.57 mW at 8.0 ns (typical, workload); 36.35 mW with every trace held | 37, `make hold-power` for the last |
 
 The power ratios come from the final netlist of run 37 with the flow's
@@ -126,7 +129,7 @@ at or over the antenna limit on the final GDS (section Antenna diodes at
 the macros of the specification). `make views` wrote the hand-off
 views (the SDC of every mode at both grades among them), and `make
 check-views` passed all ten of its comparisons (114 ports and 2 clocks in every view). `make spef-drivers` counted 894 drivers without parasitics: 588 open outputs of spare cells and 306 clock dummy loads, and no other kind. `make density` passed: no layer is over a maximum, and the minimums (Metal1 26.5%, Metal5 8.8% global) are left to the chip's fill.
-`make hold-power` gave 36.35 mW at full load
+`make drc-extra` ran the kit's extra rules clean (862 rules in 4,705 s). `make hold-power` gave 36.35 mW at full load
 with every trace held. The rst_n margin at 8.0 ns (about 13.8 ns) was
 measured on release 1.3's layout only.
 
@@ -141,7 +144,9 @@ before it is used. No test was written for them. On run 37 the same seven surviv
 The diodes have no dumped activity and count among the unannotated pins,
 so the power-ratio script read 96.1% of pins annotated in run 37, against
 98.1% in runs 14 and 15 (its floor is 95%). A diode draws
-leakage only, which the analysis counts. The antenna check by layer was not
+leakage only, which the analysis counts. On run 37's final layout 1,219
+tied-off SRAM inputs are protected by their own tie cell's output drain,
+at most 33 um from the pin, with no diode nearer. The antenna check by layer was not
 run on release 1.4's GDS in this tree: its three faulty nets were measured
 on that GDS outside the project's runs.
 
