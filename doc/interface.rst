@@ -13,7 +13,8 @@ registers. The arithmetic, timeline, acceptance rules and resets are given in
 the Kurashiki-CMC specification, and the sections cited below are sections of
 that document.
 
-This document describes release 1.4. Its ports, pins and registers are
+This document describes release 1.5, whose ports, pins, registers and
+behaviour are those of release 1.4. Its ports, pins and registers are
 those of release 1.3, which adds the register ADAPT and its bit HOLD to
 release 1.2. Release 1.4 changes only the handling of CTRL writes and status
 reads around resets, as the table of requests that meet gives.
