@@ -2335,8 +2335,8 @@ antenna rule on three SRAM address nets (264, 231 and 223 on Metal4 against
 200), which neither sign-off's antenna check nor the router's sees.
 Release 1.5 is release 1.4's design with the antenna diodes of section
 `Antenna diodes at the macros`_, a new full-layer layout. Run 37 built
-commit 87863b2 with ``make signoff SIGNOFF_ARGS=--record`` at 7 threads
-from an empty build, and its sign-off runs ended ``SIGNOFF PASS cmc: 29
+the layout of commit 87863b2 at 7 threads from an empty build, and its
+sign-off runs ended ``SIGNOFF PASS cmc: 29
 passed`` and ``SIGNOFF PASS cmc_125mhz: 29 passed``. The antenna check by
 layer found no gate at or over the limit on the final GDS. Setup slack at
 slow is +0.350 ns at 8.333 ns and +0.017 ns at 8.0 ns, hold slack

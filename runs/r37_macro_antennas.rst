@@ -49,9 +49,14 @@ fanout limit of 8, and the repair at global route buffered them::
 Run 37
 ------
 
-A ``make signoff SIGNOFF_ARGS=--record`` at commit 87863b2, 7 threads, with
-an empty build. Synthesis, placement and the clock tree are those of run
-36, since their inputs did not change. Global route read setup -0.124 ns
+Run 37 was built at 7 threads in one checkout from an empty build, in
+three steps: ``make cts`` at commit 2039cd8, ``make eco`` at b022ede and
+``make signoff SIGNOFF_ARGS=--record`` at 87863b2, which found the layout
+up to date. The only input of the stages up to the clock tree that b022ede
+changes is flow/config.mk, where it adds ``PRE_GLOBAL_ROUTE_TCL``, which
+those stages do not read, and 87863b2 changes documents and a comment. It
+is therefore not one unbroken ``make signoff`` from a clean checkout.
+Global route read setup -0.124 ns
 and hold -0.018 ns on estimated wires, with no overflow, and detailed
 routing ended with 0 violations. The repair rounds read::
 
@@ -96,8 +101,9 @@ The check by layer on the final GDS read::
 The same check on run 37's routed database before the repair rounds
 passed too. On a copy of that GDS with the diode cell emptied (the
 router's diodes with it) it failed on 268 gates, 142 of them inside the
-macros, the worst 843 on Metal4 at a macro pin, so the check reads the
-macro gates and the diodes are what clears them.
+macros (the worst of those 843 on Metal4, and 1,891 on Metal5 at a
+buffer overall), so the check reads the macro gates and the diodes are
+what clears them.
 
 The table holds run 37 against run 36.
 

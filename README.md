@@ -21,9 +21,10 @@ The picture is run 37's final database, made as `make
 picture` makes it. Each spare group is drawn as its cells' bounding box
 grown by 6 um, so that it shows at this scale.
 
-**Release 1.5 is signed off at both speed grades.** Run 37 built commit
-87863b2 with `make signoff SIGNOFF_ARGS=--record` at 7 threads from an
-empty build, and its sign-off runs ended `SIGNOFF PASS cmc: 29 passed` and
+**Release 1.5 is signed off at both speed grades.** Run 37 built the
+layout of commit 87863b2 at 7 threads in one checkout from an empty build,
+in three steps (`make cts`, `make eco`, then `make signoff
+SIGNOFF_ARGS=--record`), and its sign-off runs ended `SIGNOFF PASS cmc: 29 passed` and
 `SIGNOFF PASS cmc_125mhz: 29 passed`. Every hand-off step and every
 project check passed in that run but the power-ratio script, which counted
 the new diodes on the SRAM read data as loads without activity; after its
